@@ -110,3 +110,8 @@ max = 3593
 figure = "macro_area_um2"
 min = 22400
 max = 22415
+
+[[goal]]
+figure = "die_area_um2"
+min = 60350
+max = 60400
