@@ -27,7 +27,14 @@ proc macros_of {master} {
 }
 
 # OUTLINE
-# Cells and macros fill 52% of a core of 1.6 to 1, with the core on the die's edge.
+# The outline was fixed at RTL freeze for 52% starting utilization at 1.6 to 1, so a netlist change no longer
+# moves it. The core sits on the die's edge.
+set width 310.608
+set height 194.4
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+source flow/settings.tcl
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,12 +46,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.52}]
-set width [snap [expr {sqrt(1.6 * $core_area)}] 0.432]
-set height [snap [expr {$core_area / $width}] 2.16]
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-source flow/settings.tcl
 puts [format "outline %.3f x %.3f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     $width $height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
