@@ -256,7 +256,7 @@ $(HANDOFF)/rules.stamp: FORCE | $(BUILD)/6_final.odb
 $(HANDOFF)/$(DESIGN).manufacturability.txt: $(HANDOFF)/rules.stamp
 	MANUFACTURABILITY_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_manufacturability.tcl > $@ 2>&1 \
 	    || { tail -20 $@; exit 1; }
-	@tail -4 $@
+	@tail -6 $@
 
 # Every fourth M7 track of the final DEF's grid must be free in the delivered abstract.
 $(HANDOFF)/$(DESIGN).tracks.txt: $(HANDOFF)/$(DESIGN).lef scripts/check_abstract_tracks.py
