@@ -44,10 +44,24 @@ ci:
 
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
-.PHONY: signoff check-rules-final slvt-final shift-sim-final
+.PHONY: signoff check-rules-final trunk-spacing-fault slvt-final shift-sim-final
 
 check-rules-final: $(BUILD)/6_final.odb
 	MANUFACTURABILITY_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_manufacturability.tcl
+
+# The check must refuse a routed layout with another net's wire on the M7 track beside the clock trunk, and
+# measure that wire.
+trunk-spacing-fault: $(BUILD)/6_final.odb
+	PLANT_FROM=$(BUILD)/6_final.odb PLANTED_DB=$(BUILD)/planted_trunk.odb $(LAYOUT) tests/plant_trunk_neighbour.tcl \
+	    > $(BUILD)/planted_trunk.log 2>&1 || { tail -20 $(BUILD)/planted_trunk.log; exit 1; }
+	@grep "^Planted" $(BUILD)/planted_trunk.log
+	@MANUFACTURABILITY_DB=$(BUILD)/planted_trunk.odb MANUFACTURABILITY_SPACING_LIST=$(BUILD)/planted_trunk.list \
+	    $(LAYOUT) scripts/check_manufacturability.tcl > $(BUILD)/planted_trunk.txt 2>&1; status=$$?; \
+	    grep -E "under double spacing|^nonleaf_clock_w|^MANUFACTURABILITY" $(BUILD)/planted_trunk.txt; \
+	    if [ $$status -ne 1 ] || ! grep -q " wire planted_trunk_neighbour " $(BUILD)/planted_trunk.list || \
+	    ! awk '$$1 == "nonleaf_clock_wire_under_double_spacing_um" && $$2 > 0 { found = 1 } END { exit !found }' \
+	    $(BUILD)/planted_trunk.txt; then \
+	    echo "trunk-spacing-fault: the check ended with $$status without counting the planted wire"; exit 1; fi
 
 slvt-final: $(BUILD)/6_final.odb
 	python3 scripts/slvt_share.py $(BUILD)/6_final.def
@@ -57,7 +71,7 @@ shift-sim-final: $(BUILD)/6_final.odb
 	    --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
 
 SIGNOFF_STEPS = gds whole-signoff check-floorplan check-rules-final slvt-final clock-report shift-sim-final reset-check \
-	handoff abstract-tracks-fault clock-report-fault
+	handoff abstract-tracks-fault clock-report-fault trunk-spacing-fault
 
 whole-signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml
