@@ -466,8 +466,8 @@ set window_cache [dict create]
 foreach trunk_wire $trunk_wires {
   lassign $trunk_wire net layer_name x0 y0 x1 y1
   set name [$net getName]
-  set double [lindex [dict get $spacing_layers $layer_name] 0]
-  set horizontal [expr {$x1 - $x0 > $y1 - $y0 || ($x1 - $x0 == $y1 - $y0 && $layer_name eq [$m6 getName])}]
+  lassign [dict get $spacing_layers $layer_name] double pitch vertical
+  set horizontal [expr {$x1 - $x0 > $y1 - $y0 || ($x1 - $x0 == $y1 - $y0 && !$vertical)}]
   set trunk_length [expr {$trunk_length + max($x1 - $x0, $y1 - $y0)}]
   if {![dict exists $window_cache $net]} {
     dict set window_cache $net [pin_windows $net]
