@@ -34,7 +34,7 @@ First review
      - Clock gates close before the synchronous reset reaches the registers behind them, which keep power-up values.
      - serious
      - The clock gate wrapper holds the gate open while its domain is in reset.
-     - four-state reset simulation (tests/reset_xcheck_tb.sv), ``reset_core``
+     - ``reset_core`` fails with the gate's reset term removed (sign-off fault ``r4_gate_reset``): after a core reset during the LTF pass, accumulator inputs without a reset keep a residual of the cut pass, and the first noise sum of the next pass is too large. The four-state reset simulation passes with that fault, because the gate enables are unknown at power-up.
    * - R5
      - A ready output stays high in the cycle a reset arrives, so a word is taken outside and lost inside.
      - serious

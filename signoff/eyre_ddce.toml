@@ -97,3 +97,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [power]
 workload = "test=workload"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/r4_gate_reset.patch"
+fails = "bench:test=reset_core"
