@@ -14,7 +14,7 @@ top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["to
 mkdir -p "$build"
 
 start=$(date +%s)
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --timescale 1ns/1ps \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${JOBS:-8}" --timescale 1ns/1ps \
     --top-module "$top" -Mdir "$build" -o bench tb/cells/ICGx1_ASAP7_75t_L.v $models $rtl $bench > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"
     echo "build failed"
