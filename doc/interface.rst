@@ -80,7 +80,6 @@ address  name          access  reset      fields
 0x000    WEIGHT_0      RW      0x8000     [15:0] weight at class count 0, unsigned, 15 fraction bits
 0x004    WEIGHT_2      RW      0x4000     [15:0] weight at class count 2
 0x008    WEIGHT_4      RW      0x2AAB     [15:0] weight at class count 4
-0x00C    WEIGHT_6      RW      0x2000     [15:0] weight at class count 6 and more
 0x010    STATUS        RO      0          [1:0] published field, [2] pass running, [3] core holds weights
 0x014    ERROR         RW1C    0          [0] HELD_DROPPED, [1] SYMBOL_DROPPED, [2] DEC_FRAMING, [3] DEC_KIND
 0x018    LATENCY       RO      0          [15:0] field latency of the last pass, [31:16] its issue cycles, in clk_core cycles, each saturating at 0xFFFF

@@ -144,14 +144,14 @@ For each entry the lane forms two observation terms from the two stored samples 
 
 Multiplying by the conjugate of +-1 or +-j only swaps and negates, so ``S`` and ``D`` are exact values in units of the input LSB. They need 14 bits: a sample of -2048 times -1, summed twice, gives +4096.
 
-Estimates are signed 16-bit I and Q with three fraction bits: the stored value ``E`` stands for ``E / 8`` input LSB. The class count ``n`` of a tone (0, 2, 4 or 6 and more) selects the weight ``w`` from the registers WEIGHT_0, WEIGHT_2, WEIGHT_4, WEIGHT_6. Weights are unsigned with 15 fraction bits, 0x8000 being 1.0. With ``H = 0`` if ``n = 0``, else the stored ``E``, each of I and Q is updated as::
+Estimates are signed 16-bit I and Q with three fraction bits: the stored value ``E`` stands for ``E / 8`` input LSB. The class count ``n`` of a tone (0, 2 or 4) selects the weight ``w`` from the registers WEIGHT_0, WEIGHT_2 and WEIGHT_4. Weights are unsigned with 15 fraction bits, 0x8000 being 1.0. With ``H = 0`` if ``n = 0``, else the stored ``E``, each of I and Q is updated as::
 
     delta = 8 * S - 2 * H                            (18 bits, signed)
     E'    = sat16(H + ((w * delta + 2^15) >>> 16))  (>>> is an arithmetic shift)
 
-A tone without a reference is written as ``H``: copied if its class count is nonzero, else zero. The defaults 0x8000, 0x4000, 0x2AAB and 0x2000 (2 / (n + 2)) give the running mean of all observations of the packet.
+A tone without a reference is written as ``H``: copied if its class count is nonzero, else zero. The defaults 0x8000, 0x4000 and 0x2AAB (2 / (n + 2)) give the running mean of all observations of the packet.
 
-Class counts belong to the packet. A ``fft_first`` beat of an L-LTF symbol (code 0), taken or dropped, starts a new packet, and so does a ``fft_first`` beat of any first symbol whose code is not above the code of the field of the last pass started (an L-SIG after an LSIG or SIG pass, a SIG symbol after a SIG pass). At a new packet both counts become zero, at once if no pass runs, otherwise at the end of the running pass in place of its increment. The LTF pass also sets both counts to zero before it runs. So a packet whose L-LTF was lost never weights its observations against the previous packet's estimate. Since every first symbol after a SIG pass starts a new packet, no pass starts at a count of 6: LTF runs at 0, LSIG at 2 (edge tones 0) and SIG at 4 (edge tones 2). WEIGHT_6 is kept in the register map for a count of 6 and more, but no sequence of fields reaches it, and the LTF pass's own zeroing of the counts always finds them zero already. After each pass, a class that had a reference on any tone of the field gains 2, held at 6. So after LTF, LSIG and a 52-tone SIG field the inner count reads 6 and the edge count 4, and after a 48-tone SIG field the edge count stays 2.
+Class counts belong to the packet. A ``fft_first`` beat of an L-LTF symbol (code 0), taken or dropped, starts a new packet, and so does a ``fft_first`` beat of any first symbol whose code is not above the code of the field of the last pass started (an L-SIG after an LSIG or SIG pass, a SIG symbol after a SIG pass). At a new packet both counts become zero, at once if no pass runs, otherwise at the end of the running pass in place of its increment. The LTF pass also sets both counts to zero before it runs. So a packet whose L-LTF was lost never weights its observations against the previous packet's estimate. Since every first symbol after a SIG pass starts a new packet, no pass starts above a count of 4: LTF runs at 0, LSIG at 2 (edge tones 0) and SIG at 4 (edge tones 2). The LTF pass's own zeroing of the counts therefore always finds them zero already. After each pass, a class that had a reference on any tone of the field gains 2, held at 4. So after LTF, LSIG and a 52-tone SIG field both counts are 4, and after a 48-tone SIG field the edge count stays 2.
 
 The pass reads the published bank of each chain and writes the updated word to the shadow bank at the same address, for all 224 words. In the cycle that the last word is written, all four chains switch the published bank, and the field kind of the pass becomes the published field (``est_rsp_field``). A core reset publishes nothing (field 0).
 

@@ -22,8 +22,8 @@ SYMBOL_DROPPED = 2
 DEC_FRAMING = 4
 DEC_KIND = 8
 
-DEFAULT_WEIGHTS = (0x8000, 0x4000, 0x2AAB, 0x2000)
-COUNT_LIMIT = 6
+DEFAULT_WEIGHTS = (0x8000, 0x4000, 0x2AAB)
+COUNT_LIMIT = 4
 
 LATENCY_EVENT_TO_START = 4
 LATENCY_START_TO_ISSUE = 5
@@ -222,7 +222,7 @@ def update_component(h, s, weight):
 
 
 def weight_for(count, weights):
-    return weights[min(count, COUNT_LIMIT) // 2]
+    return weights[count // 2]
 
 
 def residual(d):

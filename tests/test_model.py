@@ -157,7 +157,8 @@ def test_running_mean_of_constant_observations():
     model = ddce.Model()
     passes = model.run(packet_events())
     assert [result.kind for result in passes] == [1, 2, 3]
-    assert [result.counts_after for result in passes] == [(2, 0), (4, 2), (6, 4)]
+    assert [result.counts_before for result in passes] == [(0, 0), (2, 0), (4, 2)]
+    assert [result.counts_after for result in passes] == [(2, 0), (4, 2), (4, 4)]
     for result in passes:
         assert result.noise == [0] * 64
     for tone in INNER:
@@ -172,6 +173,12 @@ def test_running_mean_of_constant_observations():
     assert model.read(100) == (3, ddce.pack_estimate(passes[2].estimates[100]))
     assert model.read(896) == (3, 0) and model.read(1023) == (3, 0)
     assert model.flags == 0
+
+
+def test_weight_of_each_count():
+    weights = (0x1111, 0x2222, 0x3333)
+    assert [ddce.weight_for(count, weights) for count in (0, 2, 4)] == list(weights)
+    assert len(ddce.DEFAULT_WEIGHTS) == 3
 
 
 def test_count_zero_ignores_stored_estimate():
@@ -205,7 +212,7 @@ def test_core_reset_publishes_nothing():
 def test_lost_ltf_end_marker_starts_new_packet():
     model = ddce.Model()
     model.run(packet_events())
-    assert model.counts == (6, 4)
+    assert model.counts == (4, 4)
 
     # Packet B has the opposite channel, so weighting it against packet A would show
     ltf, lsig, sig = packet_fields(gain=-1)
@@ -312,7 +319,7 @@ def test_sig_segment_without_block_is_copied():
     before = model.estimates
     model.run([("word", 1, 0, SIG_HEADER), ("word", 0, 0, SIG_WORDS[0]), ("word", 0, 1, SIG_WORDS[1])])
     after = model.passes[-1]
-    assert after.counts_after == (6, 4)
+    assert after.counts_after == (4, 4)
     assert after.estimates[300] == before[300] and after.estimates[895] == before[895]
 
 
