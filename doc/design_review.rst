@@ -193,3 +193,23 @@ Second review
      - serious
      - A tone without a reference is copied only if its class count is nonzero, else written as zero.
      - ``weights``
+
+After the RTL freeze
+--------------------
+
+These findings came after the RTL was frozen, and each is the reason for the RTL change in its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Under the new-packet rule (R19) every first symbol after a SIG pass starts a packet, so a pass starts only at class count 0, 2 or 4. WEIGHT_6 (0x00C) could be written and read back, yet no sequence of fields ever used it.
+     - minor
+     - WEIGHT_6 is removed from the registers, the crossing and the sequencer. The counts hold at 4, and 0x00C reads 0 and ignores writes like every unmapped address.
+     - ``axi`` (write and read of 0x00C), ``weights``, ``reset_cfg`` (a WEIGHT_2 write in the first cycle after the reset, used by the next pass), model tests of the counts

@@ -29,7 +29,7 @@ module axi_registers
   output logic [1:0]              axi_rresp,
 
   // Crossing
-  output logic [3:0][15:0]        weights,
+  output logic [2:0][15:0]        weights,
   input  logic                    status_load,
   input  logic [STATUS_BITS-1:0]  status_data
 );
@@ -38,7 +38,6 @@ module axi_registers
   localparam logic [9:0] WORD_WEIGHT_0 = 10'h000;
   localparam logic [9:0] WORD_WEIGHT_2 = 10'h001;
   localparam logic [9:0] WORD_WEIGHT_4 = 10'h002;
-  localparam logic [9:0] WORD_WEIGHT_6 = 10'h003;
   localparam logic [9:0] WORD_STATUS   = 10'h004;
   localparam logic [9:0] WORD_ERROR    = 10'h005;
   localparam logic [9:0] WORD_LATENCY  = 10'h006;
@@ -71,15 +70,15 @@ module axi_registers
   assign axi_bresp  = 2'b00;
 
   // WEIGHTS
-  logic [3:0][15:0] weight_defaults;
+  logic [2:0][15:0] weight_defaults;
 
-  assign weight_defaults = {WEIGHT_6_DEFAULT, WEIGHT_4_DEFAULT, WEIGHT_2_DEFAULT, WEIGHT_0_DEFAULT};
+  assign weight_defaults = {WEIGHT_4_DEFAULT, WEIGHT_2_DEFAULT, WEIGHT_0_DEFAULT};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       weights <= weight_defaults;
     end else if (write_handshake & write_aligned) begin
-      for (int index = 0; index < 4; index++) begin
+      for (int index = 0; index < 3; index++) begin
         if (write_word == 10'(index)) begin
           if (axi_wstrb[0]) begin
             weights[index][7:0] <= axi_wdata[7:0];
@@ -140,7 +139,6 @@ module axi_registers
         WORD_WEIGHT_0: read_value[15:0] = weights[0];
         WORD_WEIGHT_2: read_value[15:0] = weights[1];
         WORD_WEIGHT_4: read_value[15:0] = weights[2];
-        WORD_WEIGHT_6: read_value[15:0] = weights[3];
         WORD_STATUS:   read_value[3:0]  = status;
         WORD_ERROR:    read_value[ERRORS-1:0] = error;
         WORD_LATENCY:  read_value       = latency;

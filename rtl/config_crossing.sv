@@ -6,14 +6,14 @@ module config_crossing
   input  logic                    clk_core,
   input  logic                    rst_core,
   input  logic [STATUS_BITS-1:0]  core_status,
-  output logic [3:0][15:0]        core_weights,
+  output logic [2:0][15:0]        core_weights,
   output logic                    weights_valid,
   output logic                    status_taken,
 
   // Configuration side
   input  logic                    clk_cfg,
   input  logic                    rst_cfg,
-  input  logic [3:0][15:0]        cfg_weights,
+  input  logic [2:0][15:0]        cfg_weights,
   output logic                    status_load,
   output logic [STATUS_BITS-1:0]  status_data
 );
@@ -63,7 +63,7 @@ module config_crossing
   logic                      acknowledge_sync;
   logic [3:0]                core_guard;
   logic [STATUS_BITS-1:0]    status_hold;
-  logic [3:0][15:0]          weight_hold;
+  logic [2:0][15:0]          weight_hold;
   logic                      raise_request;
   logic                      take_weights;
 

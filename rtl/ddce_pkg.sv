@@ -37,7 +37,6 @@ package ddce_pkg;
   localparam logic [15:0] WEIGHT_0_DEFAULT = 16'h8000;
   localparam logic [15:0] WEIGHT_2_DEFAULT = 16'h4000;
   localparam logic [15:0] WEIGHT_4_DEFAULT = 16'h2AAB;
-  localparam logic [15:0] WEIGHT_6_DEFAULT = 16'h2000;
 
   // STATUS COPY
   // Layout of the core state carried to the register side.

@@ -171,7 +171,7 @@ module eyre_ddce
 
   // SEQUENCER
   logic                     weights_valid;
-  logic [3:0][15:0]         core_weights;
+  logic [2:0][15:0]         core_weights;
   logic                     status_taken;
   logic                     pass_done;
   logic                     pass_issue;
@@ -376,7 +376,7 @@ module eyre_ddce
 
   // REGISTERS AND CROSSING
   logic [STATUS_BITS-1:0]  core_status;
-  logic [3:0][15:0]        cfg_weights;
+  logic [2:0][15:0]        cfg_weights;
   logic                    status_load;
   logic [STATUS_BITS-1:0]  status_data;
 

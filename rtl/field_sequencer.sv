@@ -14,7 +14,7 @@ module field_sequencer
 
   // Weights from the crossing
   input  logic                  weights_valid,
-  input  logic [3:0][15:0]      core_weights,
+  input  logic [2:0][15:0]      core_weights,
   input  logic                  status_taken,   // status and events copied for the register side
 
   // Datapath
@@ -89,7 +89,8 @@ module field_sequencer
   end
 
   // CLASS COUNTS
-  // Counts are in units of two observations and hold at six.
+  // Counts are in units of two observations and hold at four. No pass starts
+  // above four, since every first symbol after a SIG pass starts a packet.
   logic [1:0] inner_count;
   logic [1:0] edge_count;
   logic       edge_referenced;
@@ -109,10 +110,10 @@ module field_sequencer
         edge_count  <= '0;
       end
     end else if (pass_done) begin
-      if (inner_count != 2'd3) begin
+      if (inner_count != 2'd2) begin
         inner_count <= inner_count + 2'd1;
       end
-      if (edge_referenced && edge_count != 2'd3) begin
+      if (edge_referenced && edge_count != 2'd2) begin
         edge_count <= edge_count + 2'd1;
       end
     end

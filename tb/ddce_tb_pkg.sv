@@ -8,6 +8,7 @@ package ddce_tb_pkg;
   localparam int SUBCHANNELS = 16;
   localparam int ENTRIES = 3584;
   localparam int SUMS = 64;
+  localparam int WEIGHTS = 3;
 
   // FIELD KINDS
   localparam int FIELD_NONE = 0;
@@ -32,13 +33,12 @@ package ddce_tb_pkg;
   localparam logic [11:0] ADDR_WEIGHT_0 = 12'h000;
   localparam logic [11:0] ADDR_WEIGHT_2 = 12'h004;
   localparam logic [11:0] ADDR_WEIGHT_4 = 12'h008;
-  localparam logic [11:0] ADDR_WEIGHT_6 = 12'h00C;
   localparam logic [11:0] ADDR_STATUS = 12'h010;
   localparam logic [11:0] ADDR_ERROR = 12'h014;
   localparam logic [11:0] ADDR_LATENCY = 12'h018;
   localparam logic [11:0] ADDR_CONFIG = 12'h01C;
 
-  localparam int DEFAULT_WEIGHT [4] = '{32'h8000, 32'h4000, 32'h2AAB, 32'h2000};
+  localparam int DEFAULT_WEIGHT [WEIGHTS] = '{32'h8000, 32'h4000, 32'h2AAB};
 
   typedef logic [103:0] coded_t [4];
 
@@ -194,9 +194,8 @@ package ddce_tb_pkg;
     return int'(signed'(value));
   endfunction
 
-  // Weight register index for a class count
+  // Weight register index for a class count, which holds at 4
   function automatic int weight_index(input int count);
-    if (count >= 6) return 3;
     return count / 2;
   endfunction
 

@@ -232,7 +232,7 @@ module eyre_ddce_tb;
   longint weights_ready_cycle;
 
   // Weight registers and their history in clk_core cycles
-  int     weight_register [4];
+  int     weight_register [WEIGHTS];
   longint history_cycle [$];
   int     history_index [$];
   int     history_value [$];
@@ -372,7 +372,7 @@ module eyre_ddce_tb;
     generate_kind = 0;
     generate_header = 0;
     for (int i = 0; i < 8; i++) generate_words[i] = 0;
-    for (int i = 0; i < 4; i++) weight_register[i] = DEFAULT_WEIGHT[i];
+    for (int i = 0; i < WEIGHTS; i++) weight_register[i] = DEFAULT_WEIGHT[i];
     for (int c = 0; c < CHAINS; c++)
       for (int t = 0; t < TONES; t++) begin
         channel_i[c][t] = 0.0;
@@ -564,19 +564,19 @@ module eyre_ddce_tb;
                           input longint start_cycle);
     coded_t coded;
     int     blocks;
-    int     first_weights [4];
-    int     second_weights [4];
+    int     first_weights [WEIGHTS];
+    int     second_weights [WEIGHTS];
     bit     inner_seen;
     bit     edge_seen;
     coded = encode_field(kind, header, words);
     blocks = (kind == FIELD_SIG) ? block_count(header, words_taken) : 4;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < WEIGHTS; i++) begin
       // A write that reached the core 48 cycles before the start is used; a later one may be.
       first_weights[i] = weight_at(i, start_cycle - 60);
       second_weights[i] = weight_at(i, start_cycle + 16);
     end
     next_has_alt = 0;
-    for (int i = 0; i < 4; i++) if (first_weights[i] != second_weights[i]) next_has_alt = 1;
+    for (int i = 0; i < WEIGHTS; i++) if (first_weights[i] != second_weights[i]) next_has_alt = 1;
     if (next_has_alt) $display("[%0t] note: a weight write lands near the start of the pass of field %0d", $time, kind);
     for (int i = 0; i < SUMS; i++) next_sums[i] = 0;
     inner_seen = 0;
@@ -706,8 +706,8 @@ module eyre_ddce_tb;
       count_edge = 0;
       new_packet_pending = 0;
     end else begin
-      if (pass_inner_seen) count_inner = (count_inner + 2 > 6) ? 6 : count_inner + 2;
-      if (pass_edge_seen) count_edge = (count_edge + 2 > 6) ? 6 : count_edge + 2;
+      if (pass_inner_seen) count_inner = (count_inner + 2 > 4) ? 4 : count_inner + 2;
+      if (pass_edge_seen) count_edge = (count_edge + 2 > 4) ? 4 : count_edge + 2;
     end
     noise_expected = next_sums;
     last_sums = next_sums;
@@ -1177,7 +1177,7 @@ module eyre_ddce_tb;
           cfg_in_reset = 1;
           cfg_resets++;
           model_flags = 0;
-          for (int i = 0; i < 4; i++) begin
+          for (int i = 0; i < WEIGHTS; i++) begin
             weight_register[i] = DEFAULT_WEIGHT[i];
             record_weight(i, DEFAULT_WEIGHT[i]);
           end
@@ -1309,7 +1309,7 @@ module eyre_ddce_tb;
     int index;
     int value;
     case (address)
-      ADDR_WEIGHT_0, ADDR_WEIGHT_2, ADDR_WEIGHT_4, ADDR_WEIGHT_6: begin
+      ADDR_WEIGHT_0, ADDR_WEIGHT_2, ADDR_WEIGHT_4: begin
         index = address[3:2];
         value = weight_register[index];
         if (strobe[0]) value[7:0] = data[7:0];
@@ -1369,11 +1369,10 @@ module eyre_ddce_tb;
       fail($sformatf("%s: register 0x%03h read 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 
-  task automatic program_weights(input int w0, input int w2, input int w4, input int w6);
+  task automatic program_weights(input int w0, input int w2, input int w4);
     axi_write(ADDR_WEIGHT_0, w0, 4'b1111);
     axi_write(ADDR_WEIGHT_2, w2, 4'b1111);
     axi_write(ADDR_WEIGHT_4, w4, 4'b1111);
-    axi_write(ADDR_WEIGHT_6, w6, 4'b1111);
     core_wait(100);
   endtask
 
@@ -1867,7 +1866,7 @@ module eyre_ddce_tb;
   // at a fixed edge and the rounds that follow keep that phase for a few hundred cycles. A second
   // reset swept over them in steps of one core cycle arrives at every edge of a round: request
   // rising, acknowledge rising, request falling and acknowledge falling.
-  localparam int SWEEP_WEIGHTS [4] = '{32'h7400, 32'h3A00, 32'h2600, 32'h1A00};
+  localparam int SWEEP_WEIGHTS [WEIGHTS] = '{32'h7400, 32'h3A00, 32'h2600};
   localparam int SWEEP_FIRST = 90;
   localparam int SWEEP_STEPS = 40;
 
@@ -1934,7 +1933,7 @@ module eyre_ddce_tb;
     cfg_wait(16);
     release_cfg_reset();
     mark = core_cycle;
-    for (int i = 0; i < 4; i++) axi_write(ADDR_WEIGHT_0 + 4 * i, SWEEP_WEIGHTS[i], 4'b1111);
+    for (int i = 0; i < WEIGHTS; i++) axi_write(ADDR_WEIGHT_0 + 4 * i, SWEEP_WEIGHTS[i], 4'b1111);
     if (core_cycle > mark + offset - 4) fail($sformatf("%s: weights still being written", what));
     while (core_cycle < mark + offset - 4) @(negedge clk_core);
     push_beat(1, 5, 0, 0, 0);
@@ -1997,7 +1996,7 @@ module eyre_ddce_tb;
     int part [$];
     int words [8];
     tones_range(all, 0, 895);
-    program_weights(32'h6000, 32'h3000, 32'h2000, 32'h1800);
+    program_weights(32'h6000, 32'h3000, 32'h2000);
     new_channel(600.0, 10.0);
     run_packet(all, sig_header(0, 0, 1, 0), 2, 1);
 
@@ -2034,7 +2033,7 @@ module eyre_ddce_tb;
     expect_flags(ERR_SYMBOL_DROPPED | ERR_DEC_FRAMING, "after the reset during a pass, ERROR kept");
     clear_flags();
     expect_register(ADDR_WEIGHT_0, 32'h6000, "WEIGHT_0 kept over a core reset");
-    expect_register(ADDR_WEIGHT_6, 32'h1800, "WEIGHT_6 kept over a core reset");
+    expect_register(ADDR_WEIGHT_4, 32'h2000, "WEIGHT_4 kept over a core reset");
     expect_status("after the reset during a pass");
 
     // Reset in a decoded field after its header and one word, with a word partly assembled
@@ -2093,7 +2092,7 @@ module eyre_ddce_tb;
     int none [8];
     tones_range(all, 0, 895);
     for (int i = 0; i < 8; i++) none[i] = 0;
-    program_weights(32'h7000, 32'h3800, 32'h2400, 32'h1C00);
+    program_weights(32'h7000, 32'h3800, 32'h2400);
     new_channel(600.0, 10.0);
     push_beat(3, 100, 0, 1, 0);
     expect_flags(ERR_SYMBOL_DROPPED, "stray beat before the configuration reset");
@@ -2124,7 +2123,6 @@ module eyre_ddce_tb;
     wait_reads_done();
     expect_register(ADDR_WEIGHT_2, 32'h4000, "WEIGHT_2 default after the reset");
     expect_register(ADDR_WEIGHT_4, 32'h2AAB, "WEIGHT_4 default after the reset");
-    expect_register(ADDR_WEIGHT_6, 32'h2000, "WEIGHT_6 default after the reset");
     expect_register(ADDR_ERROR, 32'h0, "ERROR after the reset");
     expect_status("after the configuration reset");
 
@@ -2133,12 +2131,12 @@ module eyre_ddce_tb;
     assert_cfg_reset();
     cfg_wait(5);
     release_cfg_reset();
-    axi_write(ADDR_WEIGHT_6, 32'h1900, 4'b1111);
+    axi_write(ADDR_WEIGHT_2, 32'h1900, 4'b1111);
     expect_register(ADDR_WEIGHT_4, 32'h2AAB, "WEIGHT_4 default after the second reset");
-    expect_register(ADDR_WEIGHT_6, 32'h1900, "WEIGHT_6 written in the first cycle");
+    expect_register(ADDR_WEIGHT_2, 32'h1900, "WEIGHT_2 written in the first cycle");
     core_wait(100);
 
-    // The rest of the packet uses the defaults and WEIGHT_6
+    // The rest of the packet uses that WEIGHT_2 and the defaults
     expect_pass();
     send_lsig(all, 24'h01234, 0);
     wait_fft_idle();
@@ -2852,7 +2850,7 @@ module eyre_ddce_tb;
     tones_range(all, 0, 895);
 
     // WEIGHT_0 below 1.0: a new packet must not inherit the last one
-    program_weights(32'h6000, 32'h3000, 32'h2000, 32'h1800);
+    program_weights(32'h6000, 32'h3000, 32'h2000);
     new_channel(600.0, 10.0);
     run_packet(all, sig_header(0, 0, 0, 1), 8, 1, 0);
     new_channel(400.0, 10.0);
@@ -2899,15 +2897,15 @@ module eyre_ddce_tb;
     wait_reads_done();
 
     // Byte strobes on a weight
-    axi_write(ADDR_WEIGHT_6, 32'hABCD_EF12, 4'b0001);
-    expect_register(ADDR_WEIGHT_6, 32'h0000_1812, "WEIGHT_6 low byte");
-    axi_write(ADDR_WEIGHT_6, 32'hABCD_2FFF, 4'b0010);
-    expect_register(ADDR_WEIGHT_6, 32'h0000_2F12, "WEIGHT_6 high byte");
-    axi_write(ADDR_WEIGHT_6, 32'hFFFF_0000, 4'b1100);
-    expect_register(ADDR_WEIGHT_6, 32'h0000_2F12, "WEIGHT_6 upper strobes");
+    axi_write(ADDR_WEIGHT_4, 32'hABCD_EF12, 4'b0001);
+    expect_register(ADDR_WEIGHT_4, 32'h0000_4812, "WEIGHT_4 low byte");
+    axi_write(ADDR_WEIGHT_4, 32'hABCD_2FFF, 4'b0010);
+    expect_register(ADDR_WEIGHT_4, 32'h0000_2F12, "WEIGHT_4 high byte");
+    axi_write(ADDR_WEIGHT_4, 32'hFFFF_0000, 4'b1100);
+    expect_register(ADDR_WEIGHT_4, 32'h0000_2F12, "WEIGHT_4 upper strobes");
 
     // Weights above 1.0 at full scale drive the estimates into saturation
-    program_weights(32'hFFFF, 32'hFFFF, 32'hC000, 32'h2F12);
+    program_weights(32'hFFFF, 32'hFFFF, 32'hC000);
     expect_pass();
     send_fullscale_symbol(0, all, 0);
     send_fullscale_symbol(1, all, 0);
@@ -3056,7 +3054,6 @@ module eyre_ddce_tb;
     expect_register(ADDR_WEIGHT_0, 32'h8000, "WEIGHT_0 reset");
     expect_register(ADDR_WEIGHT_2, 32'h4000, "WEIGHT_2 reset");
     expect_register(ADDR_WEIGHT_4, 32'h2AAB, "WEIGHT_4 reset");
-    expect_register(ADDR_WEIGHT_6, 32'h2000, "WEIGHT_6 reset");
     expect_register(ADDR_ERROR, 32'h0, "ERROR reset");
     expect_register(ADDR_LATENCY, 32'h0, "LATENCY reset");
     expect_register(ADDR_CONFIG, lanes, "CONFIG");
@@ -3066,11 +3063,11 @@ module eyre_ddce_tb;
     axi_write(ADDR_WEIGHT_0, 32'hFFFF_1357, 4'b1111);
     axi_write(ADDR_WEIGHT_2, 32'h0000_2468, 4'b0011);
     axi_write(ADDR_WEIGHT_4, 32'h1234_5678, 4'b0001);
-    axi_write(ADDR_WEIGHT_6, 32'h1234_9ABC, 4'b0010);
     expect_register(ADDR_WEIGHT_0, 32'h1357, "WEIGHT_0 written");
     expect_register(ADDR_WEIGHT_2, 32'h2468, "WEIGHT_2 written");
     expect_register(ADDR_WEIGHT_4, 32'h2A78, "WEIGHT_4 low byte");
-    expect_register(ADDR_WEIGHT_6, 32'h9A00, "WEIGHT_6 high byte");
+    axi_write(ADDR_WEIGHT_4, 32'h1234_9ABC, 4'b0010);
+    expect_register(ADDR_WEIGHT_4, 32'h9A78, "WEIGHT_4 high byte");
     axi_write(ADDR_WEIGHT_0, 32'h0000_0000, 4'b0000);
     expect_register(ADDR_WEIGHT_0, 32'h1357, "WEIGHT_0 after an empty strobe");
 
@@ -3084,16 +3081,15 @@ module eyre_ddce_tb;
 
     // Unmapped and unaligned addresses
     begin
-      logic [11:0] odd [10] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h00D, 12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC};
-      for (int i = 0; i < 10; i++) begin
+      logic [11:0] odd [11] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h00C, 12'h00D, 12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC};
+      for (int i = 0; i < 11; i++) begin
         axi_write(odd[i], 32'hFFFF_FFFF, 4'b1111);
         expect_register(odd[i], 32'h0, $sformatf("unmapped address 0x%03h", odd[i]));
       end
     end
     expect_register(ADDR_WEIGHT_0, 32'h1357, "WEIGHT_0 after unaligned writes");
     expect_register(ADDR_WEIGHT_2, 32'h2468, "WEIGHT_2 after unaligned writes");
-    expect_register(ADDR_WEIGHT_4, 32'h2A78, "WEIGHT_4 after unaligned writes");
-    expect_register(ADDR_WEIGHT_6, 32'h9A00, "WEIGHT_6 after unaligned writes");
+    expect_register(ADDR_WEIGHT_4, 32'h9A78, "WEIGHT_4 after unaligned writes");
 
     // Read and write of one register in one cycle
     fork
