@@ -101,4 +101,4 @@ workload = "test=workload"
 # FAULTS
 [[fault]]
 patch = "tests/faults/r4_gate_reset.patch"
-fails = "bench:test=reset_core"
+fails = "bench:run/test=reset_core"
