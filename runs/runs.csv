@@ -19,3 +19,4 @@ signoff-1,7eb9ab7,6,54,whole sign-off,96.09,0.00,9.47,0,0,34001,71205,011-first-
 signoff-2,7eb9ab7,6,54,whole sign-off (PASS),96.09,0.00,9.47,0,0,34001,71205,012-signoff-pass.rst
 signoff-clean,27d02c5,6,54,make signoff from a clean checkout (PASS),96.09,0.00,9.47,0,0,34001,71205,012-signoff-pass.rst
 trunk-spacing,cacc4da,6,54,routed (manufacturability check),92.00,0.00,10.11,0,0,34114,71205,013-trunk-spacing.rst
+r4-gate-fault,1ddccef,6,54,bench with a planted fault (caught by reset_core),,,,,,,,014-r4-gate-fault.rst
