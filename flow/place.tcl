@@ -21,6 +21,7 @@ if {$step eq "global"} {
     # SCAN STITCH
     set ::env(SCAN_CHAIN_FILE) $results/scan_chains.txt
     source flow/scan_stitch.tcl
+    stitch_scan_chains
     global_connect
 
     # The scan ports take the clocks of their chains once these are stitched.

@@ -133,20 +133,11 @@ proc captures_crossing {inst domain_of} {
   return 0
 }
 
-# Chains of one clock domain each, at most 300 flops, ordered by location,
-# from scan_in[i] to scan_out[i], listed in RESULTS_DIR/scan_chains.txt.
-proc stitch_scan_chains {} {
-  set block [ord::get_db_block]
-  set chain_limit 300
-  set chain_file scan_chains.txt
-  if {[info exists ::env(RESULTS_DIR)]} {
-    set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
-  }
-
-  # DOMAINS
+# The clock port of every register by name, and the scan flops of each port.
+proc scan_domains {} {
   set domain_of [dict create]
   set flops [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![is_register $inst] || [clock_pin $inst] eq ""} {
       continue
     }
@@ -159,13 +150,15 @@ proc stitch_scan_chains {} {
       dict lappend flops $domain $inst
     }
   }
+  list $domain_of $flops
+}
 
-  # SYNCHRONIZER STAGES
-  # A first stage takes its data straight from a register of the other
-  # domain. Its second stage will follow it on the chain, so that its output
-  # still feeds that one flop and nothing else.
+# A synchronizer's first stage takes its data straight from a register of the
+# other domain. Its second stage must follow it on the chain, so that its
+# output still feeds that one flop and nothing else. Returns the second stage
+# of each first stage.
+proc synchronizer_pairs {flops domain_of} {
   set second_of [dict create]
-  set seconds [dict create]
   foreach domain [dict keys $flops] {
     foreach inst [dict get $flops $domain] {
       set source [source_register [[$inst findITerm D] getNet]]
@@ -176,9 +169,27 @@ proc stitch_scan_chains {} {
       set loads [data_loads [[$inst findITerm QN] getNet]]
       if {[llength $loads] == 1} {
         dict set second_of $inst [lindex $loads 0]
-        dict set seconds [lindex $loads 0] 1
       }
     }
+  }
+  return $second_of
+}
+
+# Chains of one clock domain each, at most 300 flops, ordered by location,
+# from scan_in[i] to scan_out[i], listed in RESULTS_DIR/scan_chains.txt.
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set chain_limit 300
+  set chain_file scan_chains.txt
+  if {[info exists ::env(RESULTS_DIR)]} {
+    set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
+  }
+
+  lassign [scan_domains] domain_of flops
+  set second_of [synchronizer_pairs $flops $domain_of]
+  set seconds [dict create]
+  foreach second [dict values $second_of] {
+    dict set seconds $second 1
   }
   puts "Scan stitch: [dict size $second_of] synchronizer first stages, each followed by its second"
 
@@ -321,5 +332,3 @@ proc stitch_scan_chains {} {
   close $listing
   puts "Scan stitch: $index chains, list in $chain_file"
 }
-
-stitch_scan_chains
