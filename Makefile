@@ -72,7 +72,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 
 # CLOCK TREE AND REPAIR
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/rules.tcl flow/clock_nets.tcl flow/reports.tcl \
-	scripts/clock_report.tcl constraints/func.sdc tools/tools.mk
+	flow/scan_stitch.tcl flow/scan_restitch.tcl scripts/clock_report.tcl constraints/func.sdc tools/tools.mk
 
 $(BUILD)/4_cts_tree.stamp: FORCE | $(BUILD)/3_place.odb
 	$(call stamp,$(BUILD)/3_place.odb $(CTS_INPUTS))

@@ -66,9 +66,10 @@ trunk-spacing-fault: $(BUILD)/6_final.odb
 slvt-final: $(BUILD)/6_final.odb
 	python3 scripts/slvt_share.py $(BUILD)/6_final.def
 
+# The chains are stitched again after the clock tree, so the routed netlist follows that stage's list.
 shift-sim-final: $(BUILD)/6_final.odb
-	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt --top $(DESIGN) \
-	    --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/4_cts_tree.scan_chains.txt \
+	    --top $(DESIGN) --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
 
 SIGNOFF_STEPS = gds whole-signoff check-floorplan check-rules-final slvt-final clock-report shift-sim-final reset-check \
 	handoff abstract-tracks-fault clock-report-fault trunk-spacing-fault

@@ -155,6 +155,13 @@ if {$step eq "tree"} {
     }
     puts "Trunk rule on [llength $trunk_nets] clock nets above the leaf level"
 
+    # SCAN CHAINS BY CLOCK LEAF
+    # The chains were stitched by location before there was a tree, and hold repair would pad every hop
+    # between flops on different leaves. They are stitched again along the tree, and the new order is listed
+    # in 4_cts_tree.scan_chains.txt.
+    source flow/scan_stitch.tcl
+    source flow/scan_restitch.tcl
+
     # PORT BUDGETS
     # The budgets count from the mean clock arrival at the registers, which the constraints find once the
     # tree stands.
