@@ -44,7 +44,12 @@ ci:
 
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
-.PHONY: signoff check-rules-final trunk-spacing-fault slvt-final shift-sim-final
+.PHONY: signoff check-floorplan-cts check-rules-final trunk-spacing-fault slvt-final shift-sim-final
+
+# The floorplan and scan targets again on the last database before routing, which holds the chains as
+# stitched after the clock tree.
+check-floorplan-cts: $(BUILD)/4_cts.odb
+	python3 scripts/check_floorplan.py $(BUILD)/4_cts.def --settings flow/settings.tcl
 
 check-rules-final: $(BUILD)/6_final.odb
 	MANUFACTURABILITY_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_manufacturability.tcl
@@ -71,8 +76,8 @@ shift-sim-final: $(BUILD)/6_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/4_cts_tree.scan_chains.txt \
 	    --top $(DESIGN) --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
 
-SIGNOFF_STEPS = gds whole-signoff check-floorplan check-rules-final slvt-final clock-report shift-sim-final reset-check \
-	handoff abstract-tracks-fault clock-report-fault trunk-spacing-fault
+SIGNOFF_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
+	shift-sim-final reset-check handoff abstract-tracks-fault clock-report-fault trunk-spacing-fault
 
 whole-signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml
