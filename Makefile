@@ -8,7 +8,8 @@ PIN_FILE ?= flow/$(DESIGN).pins
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds layout-picture clock-report clock-report-fault ci-flow equivalence early pins picture FORCE
+.PHONY: synth floorplan place cts route final gds layout-picture clock-report clock-report-fault scan-report ci-flow \
+	equivalence early pins picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -136,13 +137,16 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.stamp
 	    --allow-empty 'fakeram.*' --out $@ > $(BUILD)/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/6_final.gds.log; exit 1; }
 	@tail -1 $(BUILD)/6_final.gds.log
 
-# LAYOUT PICTURE AND CLOCK REPORT
+# LAYOUT PICTURE, CLOCK AND SCAN REPORTS
 layout-picture: $(BUILD)/6_final.odb
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/layout.png $(PICTURE) flow/picture.tcl \
 	    > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 
 clock-report: $(BUILD)/6_final.odb
 	CLOCK_REPORT_DB=$(BUILD)/6_final.odb CLOCK_REPORT_FILE=$(BUILD)/clock_report.txt $(LAYOUT) scripts/clock_report.tcl
+
+scan-report: $(BUILD)/6_final.odb
+	SCAN_REPORT_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/scan_report.tcl | grep -E "^(hold buffers|scan wire|all wire)"
 
 # The clock report must refuse a tree with one port register clocked far from the others.
 clock-report-fault: $(BUILD)/4_cts.odb
