@@ -20,3 +20,6 @@ signoff-2,7eb9ab7,6,54,whole sign-off (PASS),96.09,0.00,9.47,0,0,34001,71205,012
 signoff-clean,27d02c5,6,54,make signoff from a clean checkout (PASS),96.09,0.00,9.47,0,0,34001,71205,012-signoff-pass.rst
 trunk-spacing,cacc4da,6,54,routed (manufacturability check),92.00,0.00,10.11,0,0,34114,71205,013-trunk-spacing.rst
 r4-gate-fault,1ddccef,6,54,bench with a planted fault (caught by reset_core),,,,,,,,014-r4-gate-fault.rst
+restitch-before,82c380a,6,54,final (stitch by location),66.71,0.00,8.54,0,0,34253,73240,015-scan-restitch.rst
+restitch-cts,9195746,6,54,clock tree repair (chains stitched again),57.65,0.00,7.35,not routed,not routed,33448,63359,015-scan-restitch.rst
+restitch-final,9195746,6,54,final (chains stitched again),91.53,0.00,8.85,0,0,33621,65341,015-scan-restitch.rst
