@@ -83,8 +83,8 @@ tolerance   hops to a later   hold buffers (scan)   routed wire (um)     final c
 6 ps        282               5,514 (81)            563,367              65,337
 ==========  ================  ====================  ===================  =============
 
-A strict order saves about 250 buffers and costs 7,000 um of routed wire. We kept 3 ps, which stays inside the spread of
-arrival among the flops of one leaf.
+A strict order saves about 250 buffers and costs 7,000 um of routed wire. We kept 3 ps, which stays
+inside the spread of arrival among the flops of one leaf.
 
 Checks
 ------
