@@ -213,3 +213,29 @@ These findings came after the RTL was frozen, and each is the reason for the RTL
      - minor
      - WEIGHT_6 is removed from the registers, the crossing and the sequencer. The counts hold at 4, and 0x00C reads 0 and ignores writes like every unmapped address.
      - ``axi`` (write and read of 0x00C), ``weights``, ``reset_cfg`` (a WEIGHT_2 write in the first cycle after the reset, used by the next pass), model tests of the counts
+
+Reading of the routed design as a hand-off
+------------------------------------------
+
+The routed design that first passed sign-off was read again as the SoC team would receive it. These
+findings changed the flow and its checks, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The clock trunk carries the double-spacing rule, but no check measured the spacing on the routed wires, so a trunk wire one track from a signal or beside a reserved-track obstruction would have passed.
+     - serious
+     - The manufacturability check measures the trunk wire on M6 and M7 that lies nearer than twice the minimum spacing to any other shape, and the worst spacing. It read 0 um and 0.073 um on the routed design with no change to the flow.
+     - ``make check-rules-final``, ``make trunk-spacing-fault`` (runs/013)
+   * - H2
+     - The chains are stitched by location before the tree, so neighbours on a chain often hang on different clock leaves, and hold repair put 8,535 buffers on scan-in paths (73,240 cells as placed).
+     - minor
+     - The chains are stitched again after the tree, leaf by leaf in order of falling arrival, with the same ports, domains and lengths.
+     - ``make shift-sim-final``, ``make check-floorplan-cts``, ``make scan-report`` (runs/015)
