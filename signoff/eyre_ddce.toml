@@ -93,7 +93,7 @@ reason = "the registers are 16 bits wide, so the upper half of the write data an
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and stitched again by clock leaf after the clock tree"
 
 [power]
 workload = "test=workload"
