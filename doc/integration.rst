@@ -1,11 +1,11 @@
 Eyre-DDCE integration notes
 ===========================
 
-``eyre_ddce`` is one flat hard macro in ASAP7: about 71,000 standard cells and twelve SRAM macros, clocked
+``eyre_ddce`` is one flat hard macro in ASAP7: about 65,000 standard cells and twelve SRAM macros, clocked
 by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places two copies, one for each radio. These
 notes give what the SoC needs to place, supply, route over and time the block. Ports and their protocols
 are in the interface document (Eyre-DDCE interface). Unless a figure names another source, it comes from the
-routed design of commit 7eb9ab7 (``build/eyre_ddce/6_final.odb``) and the views that ``make handoff`` wrote
+routed design of commit 83ecb29 (``build/eyre_ddce/6_final.odb``) and the views that ``make handoff`` wrote
 from it.
 
 Delivered views
@@ -13,7 +13,7 @@ Delivered views
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final database, which it reads and
 never changes. ``flow/handoff.tcl`` runs once for the abstract and the netlist and once for each corner,
-with that corner's libraries alone. The whole target took 1 min 42 s on 4 threads.
+with that corner's libraries alone.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ with that corner's libraries alone. The whole target took 1 min 42 s on 4 thread
      - pin order along each edge
      - copied from ``flow/eyre_ddce.pins``
    * - ``eyre_ddce.manufacturability.txt``
-     - the three manufacturability figures of the final database
+     - the four manufacturability figures of the final database
      - ``scripts/check_manufacturability.tcl``
    * - ``eyre_ddce.tracks.txt``
      - reserved M7 tracks against the abstract
@@ -57,8 +57,12 @@ no layout for them. The manufacturability report on the final database reads::
 
     M7 obstructions: 1214 on reserved tracks, 0 elsewhere
     reserved_track_shapes 0
-    nonleaf_clock_wire_below_m6_um 0.000 (300 clock nets above the leaf level, pin reach 1.0 um)
-    padding_violations 0 (of 32583 padded cells)
+    nonleaf_clock_wire_below_m6_um 0.000 (211 clock nets above the leaf level, pin reach 1.0 um)
+    padding_violations 0 (of 32452 padded cells)
+    nonleaf_clock_wire_under_double_spacing_um 0.000 (of 10798.0 um in 2451 wires on M6 and M7 measured,
+        double spacing M6 0.064 um, M7 0.064 um, pin reach 1.0 um)
+    nonleaf_clock_worst_spacing_um 0.073 (_017674_ on M6 at (50.816 70.480) (51.360 70.480), 0.073 um
+        from special of VSS)
     MANUFACTURABILITY PASS
 
 Outline and pins
@@ -157,7 +161,9 @@ Pad     horizontal  not used                                                    
 ======  ==========  ===========================================================  ==========================
 
 Signals and clocks route on M2 to M7 (``set_routing_layers`` in ``flow/settings.tcl``). The clock nets
-above the leaf level run on M6 and M7 at double spacing.
+above the leaf level run on M6 and M7 at double spacing. The manufacturability check measures no trunk
+wire nearer than 0.064 um to another shape on its layer, and 0.073 um at the least (the report above). On
+M7 the trunk lies only on tracks 4m+2, 0.096 um from the reserved tracks.
 
 Clocks
 ------
@@ -170,10 +176,10 @@ driver, to the register clock pins:
 ========  ======  =====  ==================  ==============  ========
 clock     corner  sinks  insertion, ps       mean, ps        skew, ps
 ========  ======  =====  ==================  ==============  ========
-clk_core  slow    15453  292.0 to 325.0      306.5           33.0
-clk_core  fast    15453  172.3 to 190.1      181.7           17.8
-clk_cfg   slow    209    86.4 to 89.4        87.8            3.0
-clk_cfg   fast    209    50.1 to 52.7        51.4            2.6
+clk_core  slow    15437  282.7 to 320.3      298.2           37.6
+clk_core  fast    15437  168.3 to 189.4      178.2           21.1
+clk_cfg   slow    177    79.4 to 81.7        80.5            2.2
+clk_cfg   fast    177    45.3 to 47.5        46.5            2.3
 ========  ======  =====  ==================  ==============  ========
 
 The timing views carry the tree as their clock tree paths, from an ideal edge at the pin. At zero input
@@ -182,8 +188,8 @@ transition they read, in ps:
 ========  ============  ============  ============
 clock     slow          typical       fast
 ========  ============  ============  ============
-clk_core  230.9, 306.4  171.9, 228.9  137.9, 184.6
-clk_cfg   59.6, 67.9    46.6, 52.8    39.5, 44.9
+clk_core  237.6, 304.4  175.4, 226.6  140.0, 184.0
+clk_cfg   53.8, 60.5    41.7, 47.1    34.9, 39.5
 ========  ============  ============  ============
 
 The first figure of each pair is the early (minimum) path and the second the late (maximum) one. The port
@@ -288,9 +294,9 @@ Each session reports the block's own worst slack under the views' constraints (`
 ========  =============  ============
 corner    setup, ps      hold, ps
 ========  =============  ============
-slow      92.0           9.6
-typical   181.5          8.1
-fast      226.1          8.2
+slow      91.5           10.2
+typical   177.0          12.1
+fast      213.7          7.0
 ========  =============  ============
 
 Not checked

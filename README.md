@@ -1,51 +1,55 @@
 # Eyre-DDCE
 
-Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7 at 1.1 GHz, with six update lanes, about 72,000 cells and twelve SRAM macros.
+Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7 at 1.1 GHz, with six update lanes, about 65,000 cells and twelve SRAM macros.
 
 ![layout](runs/layout.png)
 
 ## Targets and results
 
-Figures from the routed design built by `make gds` at commit 7eb9ab7 (RTL and flow unchanged since), by the whole `signoff run signoff/eyre_ddce.toml` that gave **SIGNOFF PASS** (runs/012-signoff-pass.rst) and by the own checks named in the last column. `make signoff` on a clean checkout of commit 27d02c5 rebuilt the same design to GDS and gave SIGNOFF PASS again, with all 20 recorded figures within 2%, and its own checks and hand-off steps passed (11 passed, 0 failed). Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Figures from the routed design built by `make gds` at commit 83ecb29 (later commits change documents, records and a reason text of the sign-off configuration only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/016-closure-signoff.rst) and by the own checks named in the last column. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, clk_core 909 ps | slack 0 or more | +96.1 ps | sign-off slack |
-| hold at SS and FF | slack 0 or more | +25.8 ps (SS), +9.5 ps (FF) | sign-off slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, clk_core 909 ps | slack 0 or more | +95.6 ps | sign-off slack |
+| hold at SS and FF | slack 0 or more | +28.6 ps (SS), +10.2 ps (FF) | sign-off slack |
 | clk_cfg 1,818 ps, asynchronous to clk_core | met | met (crossings bounded at 909 ps) | sign-off slack, crossings |
-| clk_core skew | 80 ps | 33.4 ps | sign-off clocks; 33.0 ps by `make clock-report` |
-| clk_core insertion delay | 350 ps | 311 ps mean, 325 ps latest (SS) | sign-off clocks, `make clock-report` |
-| port registers off their mean | 5% of the period or 30 ps | 19.0 ps | sign-off clocks |
+| clk_core skew | 80 ps | 37.6 ps (SS), 21.1 ps (FF) | `make clock-report` |
+| clk_core insertion delay | 350 ps | 298 ps mean, 320 ps latest (SS) | `make clock-report` |
+| port registers off their mean | 5% of the period or 30 ps | 20.4 ps | sign-off clocks |
 | scan shift at 100 MHz, chains of at most 300 flops | 300 | 54 chains, longest 292, every chain flushed | `make shift-sim-final` |
-| SLVT share of cells | 35% | 0.2% | `make slvt-final` |
-| static IR drop per rail | 2.5% | 0.64% (4.46 mV) | sign-off ir |
+| SLVT share of cells | 35% | 0.7% | `make slvt-final` |
+| static IR drop per rail | 2.5% | 0.51% (3.58 mV) | sign-off ir |
 | field latency | 800 cycles | 613 cycles | bench workload |
 | estimate read latency outside an update | 5 cycles | 4 cycles | bench workload |
 | pass issue cycles, lanes | 598, lanes x cycles 3,593 | 598 at 6 lanes, 3,588 | bench workload |
-| macro area | 22,400 to 22,415 um2 | 22,407.84 um2 | sign-off placement |
-| starting utilization, outline | 52%, about 1.6:1 | 52.0%, 310.6 x 194.4 um (1.60:1) | `make check-floorplan`, sign-off placement |
-| manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings | 0, 0, 0 | 0, 0 um, 0 | `make check-rules-final` |
+| macro area | 22,400 to 22,415 um2 | 22,408 um2 | sign-off goals |
+| die area (outline fixed at RTL freeze) | 60,350 to 60,400 um2 | 60,382 um2, 310.608 x 194.4 um (1.60:1) | sign-off goals |
+| starting utilization | 52% | 52.0% at RTL freeze, 51.9% with the current netlist | floorplan stage, `make check-floorplan` |
+| manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings, non-leaf clock wire under double spacing | 0, 0, 0, 0 | 0, 0 um, 0, 0 um (worst spacing 0.073 um against 0.064) | `make check-rules-final` |
 | reserved M7 tracks free in the abstract LEF | all | 1,214 of 1,214 | `make handoff` |
-| cells as placed | about 50,000 (estimate) | 71,205 (56,014 synthesized) | sign-off; runs/002 and runs/009 |
+| cells as placed | about 50,000 (estimate) | 65,341 (55,591 synthesized), 5,498 of them hold buffers | flow's final stage, sign-off; runs/015 |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
-| power on the workload | not specified | 88.9 mW (73.3 mW in the macros) | sign-off power |
+| power on the workload | not specified | 88.6 mW (73.3 mW in the macros) | sign-off power |
 
 ## Status
 
-The RTL was frozen at commit e75b9cc, the last change to `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit e75b9cc. It changed once since, at commit 0cbbd78, to remove WEIGHT_6, which no sequence of fields could reach (review F1).
 
 Closed:
 
-- the whole sign-off of the routed design in both modes (`func`, `shift`) at the SS, TT and FF corners, with SIGNOFF PASS, and the own checks on the routed design: manufacturability, SLVT share, clock report, shift simulation of every chain, four-state reset simulation, floorplan and scan targets, the reserved tracks in the abstract
-- the bench's twelve runs, 100% of lines and 99.4% of branches, mutants 30 of 30 and 19 of 20; the same runs pass at LANES 7 to 10 (`make bench-lanes`, outside CI)
+- the whole sign-off of the routed design in both modes (`func`, `shift`) at the SS, TT and FF corners, with SIGNOFF PASS, including the planted fault `r4_gate_reset` (the clock gate's reset term removed), which the bench's `reset_core` run catches (runs/014)
+- the own checks on the routed design: manufacturability with its four figures, SLVT share, clock report, shift simulation of every chain, four-state reset simulation, floorplan and scan targets after placement and after the tree, the reserved tracks in the abstract, and the faults planted for the clock report, the abstract and the trunk spacing
+- the clock trunk's double spacing, measured on the routed wires (runs/013)
+- the scan chains stitched again by clock leaf after the tree: hold buffers on scan paths from 8,535 to 60, cells from 73,240 to 65,341 (runs/015)
+- the bench's twelve runs, 100% of lines and 99.7% of branches, mutants 30 of 30 and 19 of 20; the same runs pass at LANES 7 to 10 (`make bench-lanes`, outside CI)
 
 Open, though no check fails on it (so `signoff/pending` has no rows):
 
-- The block is larger than the planned 50,000 cells: 56,014 after synthesis at the smallest accepted lane count, and 71,205 as placed, of which about 10,500 are hold buffers, mostly on scan-in paths between flops on different clock leaves. A reorder of each chain by clock leaf after the tree would remove most of them (runs/007).
-- One mutant survives: the LTF pass's own zeroing of the class counts, which the new-packet rule makes redundant, so no test can reach it (doc/specification.rst, Pass). WEIGHT_6 takes no effect for the same reason.
+- The block is larger than the planned 50,000 cells: 55,591 after synthesis at the smallest accepted lane count, and 65,341 as placed, of which 15,610 are scan flops and 5,498 hold buffers. The specification keeps a planned size of about 65,000 with its reason (Eyre-DDCE specification, Sizes and margins).
+- One mutant survives: the LTF pass's own zeroing of the class counts, which the new-packet rule makes redundant, so no test can reach it (Eyre-DDCE specification, Pass).
 - Paths through the SRAMs, their power and the IR drop rest on the macros' typical-only views, so those figures are estimates. The SRAMs have no layout in the kit, so DRC and LVS take them as their LEF pins.
-- The router holds the clock trunk to the LEF's spacing, not to the double-spacing rule, and nothing measures the rule on the routed wires.
-- The four-state reset simulation does not fail when a clock gate is not held open in reset, since the gate enables are unknown at power-up in that simulation (review R4). No other test was run with the gate's reset term removed.
+- Sign-off's routing check holds the nets of the trunk rule to the LEF's spacing only. The rule itself is measured by the manufacturability check's fourth figure.
+- The four-state reset simulation cannot fail on a clock gate that is not held open in reset, since the gate enables are unknown at power-up there. The bench covers that case.
 - The hand-off Liberty views are written from the functional constraints only, and have not been compared with flat timing at a top.
 
 ## Build and test
