@@ -28,7 +28,7 @@ early-global: $(BUILD)/3_place_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place_global.def
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-function
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.

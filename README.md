@@ -54,7 +54,7 @@ Open, though no check fails on it (so `signoff/pending` has no rows):
 
 ## Build and test
 
-The test command is `make ci`: the model's checks, the four-state reset simulation, sign-off's functional checks (lock, design, bench, coverage, mutants), the flow through placement with its own checks, equivalence of the placed netlist to the RTL, and sign-off's early constraint checks. Its last line counts the steps that passed and failed.
+The test command is `make ci`: the model's checks, the four-state reset simulation, sign-off's functional checks (lock, design, bench, coverage, mutants, and the planted faults), the flow through placement with its own checks, equivalence of the placed netlist to the RTL, and sign-off's early constraint checks. Its last line counts the steps that passed and failed.
 
 | command | what it does |
 | --- | --- |
