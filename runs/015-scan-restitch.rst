@@ -61,6 +61,7 @@ the same with the hold buffers' nets            113,695 um          109,279 um
 wire after global route                         708,149 um          703,806 um
 wire after detailed route                       566,962 um          567,203 um
 clk_core skew at SS, final                      36.0 ps             37.6 ps
+power on the workload, sign-off power (TT)     88.66 mW            88.55 mW
 ==============================================  ==================  ==================
 
 The nets that end on SI pins are longer because with the old order most of them were short stubs from a
@@ -105,4 +106,7 @@ Stage times with 4 threads (old flow, new flow): clock tree 31 and 32 s, its rep
 route 24 and 24 s, detailed route 51 and 48 s, route ECO 33 and 27 s, final 19 and 16 s. The restitch takes a
 few seconds of the clock tree step.
 
-Not measured here: power on the workload, and sign-off on the new layout.
+Power on the workload comes from sign-off's power check, ``--only power`` on the old column's layout
+rebuilt from commit 82c380a and the whole sign-off of run 016 for the new one. The hold buffers drew 0.60 mW
+before and 0.47 mW after, of about 15 mW in the standard cells, so the gain is mostly area. Sign-off
+on the new layout is run 016.
