@@ -1,4 +1,3 @@
-# Hold buffers on scan and functional paths, and the wire of the scan paths, on the database SCAN_REPORT_DB.
 read_db $::env(SCAN_REPORT_DB)
 source flow/clock_nets.tcl
 set block [ord::get_db_block]
