@@ -121,7 +121,9 @@ module field_sequencer
 
   // WEIGHTS BY CLASS
   // Followed every cycle outside a pass and frozen from its start, so a
-  // pass keeps the weights the core held when it began.
+  // pass keeps the weights the core held when it began. A count of 3 never
+  // occurs, but it reads WEIGHT_4 rather than beyond the table, so that the
+  // netlist and the RTL agree from any power-up state.
   logic [1:0] inner_select;
   logic [1:0] edge_select;
 
@@ -140,8 +142,8 @@ module field_sequencer
 
   always_ff @(posedge clk) begin
     if (~pass_start & ~pass_active) begin
-      weight_inner <= core_weights[inner_select];
-      weight_edge  <= core_weights[edge_select];
+      weight_inner <= inner_select[1] ? core_weights[2] : core_weights[inner_select[0]];
+      weight_edge  <= edge_select[1] ? core_weights[2] : core_weights[edge_select[0]];
     end
   end
 
