@@ -211,8 +211,8 @@ These findings came after the RTL was frozen, and each is the reason for the RTL
    * - F1
      - Under the new-packet rule (R19) every first symbol after a SIG pass starts a packet, so a pass starts only at class count 0, 2 or 4. WEIGHT_6 (0x00C) could be written and read back, yet no sequence of fields ever used it.
      - minor
-     - WEIGHT_6 is removed from the registers, the crossing and the sequencer. The counts hold at 4, and 0x00C reads 0 and ignores writes like every unmapped address.
-     - ``axi`` (write and read of 0x00C), ``weights``, ``reset_cfg`` (a WEIGHT_2 write in the first cycle after the reset, used by the next pass), model tests of the counts
+     - WEIGHT_6 is removed from the registers, the crossing and the sequencer. The counts hold at 4, and 0x00C reads 0 and ignores writes like every unmapped address. A count of 3, which never occurs, reads WEIGHT_4, so the weight read never leaves the table.
+     - ``axi`` (write and read of 0x00C), ``weights``, ``reset_cfg`` (a WEIGHT_2 write in the first cycle after the reset, used by the next pass), model tests of the counts, ``make equivalence`` (runs/017)
 
 Reading of the routed design as a hand-off
 ------------------------------------------

@@ -24,3 +24,4 @@ restitch-before,82c380a,6,54,final (stitch by location),66.71,0.00,8.54,0,0,3425
 restitch-cts,9195746,6,54,clock tree repair (chains stitched again),57.65,0.00,7.35,not routed,not routed,33448,63359,015-scan-restitch.rst
 restitch-final,9195746,6,54,final (chains stitched again),91.53,0.00,8.85,0,0,33621,65341,015-scan-restitch.rst
 signoff-3,83ecb29,6,54,whole sign-off (PASS),95.56,0.00,10.20,0,0,33508,65341,016-closure-signoff.rst
+weight-select,f48fb99,6,54,equivalence of the placed netlist (proved after the fix),,,,,,,,017-weight-select-equivalence.rst

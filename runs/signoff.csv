@@ -3,17 +3,17 @@ eyre_ddce,bench_field_latency_cycles,613
 eyre_ddce,bench_lanes,6
 eyre_ddce,bench_pass_cycles,598
 eyre_ddce,bench_read_latency_cycles,4
-eyre_ddce,cell_area_um2,11099.9
+eyre_ddce,cell_area_um2,11267.9
 eyre_ddce,core_area_um2,60382.2
 eyre_ddce,die_area_um2,60382.2
 eyre_ddce,excepted_endpoints,368
 eyre_ddce,exceptions,14
-eyre_ddce,hold_slack_ns,0.010199
+eyre_ddce,hold_slack_ns,0.008831
 eyre_ddce,lane_cycles_per_pass,3588
 eyre_ddce,max_delays_ns,0.909
 eyre_ddce,period_ns,0.909
-eyre_ddce,power_mw,88.5508
-eyre_ddce,setup_slack_ns,0.095558
-eyre_ddce,synth_cells,55591
+eyre_ddce,power_mw,88.743
+eyre_ddce,setup_slack_ns,0.07563
+eyre_ddce,synth_cells,55769
 eyre_ddce,timed_endpoints,67008
-eyre_ddce,wire_length_um,567204
+eyre_ddce,wire_length_um,573919

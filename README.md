@@ -33,7 +33,7 @@ Figures from the routed design built by `make gds` at commit 83ecb29 (later comm
 
 ## Status
 
-The RTL was frozen at commit e75b9cc. It changed once since, at commit 0cbbd78, to remove WEIGHT_6, which no sequence of fields could reach (review F1).
+The RTL was frozen at commit e75b9cc. It changed since at commit 0cbbd78, to remove WEIGHT_6, which no sequence of fields could reach (review F1), and at commit f48fb99, where a class count of 3, which never occurs, reads WEIGHT_4 instead of beyond the table of weights, without which the equivalence proof of the placed netlist gave no answer (runs/017).
 
 Closed:
 
