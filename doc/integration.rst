@@ -1,11 +1,11 @@
 Eyre-DDCE integration notes
 ===========================
 
-``eyre_ddce`` is one flat hard macro in ASAP7: about 65,000 standard cells and twelve SRAM macros, clocked
+``eyre_ddce`` is one flat hard macro in ASAP7: about 67,000 standard cells and twelve SRAM macros, clocked
 by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places two copies, one for each radio. These
 notes give what the SoC needs to place, supply, route over and time the block. Ports and their protocols
 are in the interface document (Eyre-DDCE interface). Unless a figure names another source, it comes from the
-routed design of commit 83ecb29 (``build/eyre_ddce/6_final.odb``) and the views that ``make handoff`` wrote
+routed design of commit f48fb99 (``build/eyre_ddce/6_final.odb``) and the views that ``make handoff`` wrote
 from it.
 
 Delivered views
@@ -57,11 +57,11 @@ no layout for them. The manufacturability report on the final database reads::
 
     M7 obstructions: 1214 on reserved tracks, 0 elsewhere
     reserved_track_shapes 0
-    nonleaf_clock_wire_below_m6_um 0.000 (211 clock nets above the leaf level, pin reach 1.0 um)
-    padding_violations 0 (of 32452 padded cells)
-    nonleaf_clock_wire_under_double_spacing_um 0.000 (of 10798.0 um in 2451 wires on M6 and M7 measured,
+    nonleaf_clock_wire_below_m6_um 0.000 (244 clock nets above the leaf level, pin reach 1.0 um)
+    padding_violations 0 (of 32476 padded cells)
+    nonleaf_clock_wire_under_double_spacing_um 0.000 (of 12575.1 um in 3056 wires on M6 and M7 measured,
         double spacing M6 0.064 um, M7 0.064 um, pin reach 1.0 um)
-    nonleaf_clock_worst_spacing_um 0.073 (_017674_ on M6 at (50.816 70.480) (51.360 70.480), 0.073 um
+    nonleaf_clock_worst_spacing_um 0.073 (_017674_ on M6 at (49.024 70.480) (49.312 70.480), 0.073 um
         from special of VSS)
     MANUFACTURABILITY PASS
 
@@ -176,10 +176,10 @@ driver, to the register clock pins:
 ========  ======  =====  ==================  ==============  ========
 clock     corner  sinks  insertion, ps       mean, ps        skew, ps
 ========  ======  =====  ==================  ==============  ========
-clk_core  slow    15437  282.7 to 320.3      298.2           37.6
-clk_core  fast    15437  168.3 to 189.4      178.2           21.1
-clk_cfg   slow    177    79.4 to 81.7        80.5            2.2
-clk_cfg   fast    177    45.3 to 47.5        46.5            2.3
+clk_core  slow    15437  284.3 to 313.6      297.9           29.3
+clk_core  fast    15437  167.1 to 187.9      177.5           20.8
+clk_cfg   slow    177    83.3 to 85.9        84.2            2.6
+clk_cfg   fast    177    47.8 to 49.4        48.6            1.6
 ========  ======  =====  ==================  ==============  ========
 
 The timing views carry the tree as their clock tree paths, from an ideal edge at the pin. At zero input
@@ -188,8 +188,8 @@ transition they read, in ps:
 ========  ============  ============  ============
 clock     slow          typical       fast
 ========  ============  ============  ============
-clk_core  237.6, 304.4  175.4, 226.6  140.0, 184.0
-clk_cfg   53.8, 60.5    41.7, 47.1    34.9, 39.5
+clk_core  253.5, 298.2  189.5, 223.9  152.9, 183.2
+clk_cfg   58.0, 65.3    44.8, 49.9    37.5, 41.5
 ========  ============  ============  ============
 
 The first figure of each pair is the early (minimum) path and the second the late (maximum) one. The port
@@ -294,9 +294,9 @@ Each session reports the block's own worst slack under the views' constraints (`
 ========  =============  ============
 corner    setup, ps      hold, ps
 ========  =============  ============
-slow      91.5           10.2
-typical   177.0          12.1
-fast      213.7          7.0
+slow      61.4           19.1
+typical   154.4          13.0
+fast      211.2          9.1
 ========  =============  ============
 
 Not checked

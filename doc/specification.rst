@@ -250,6 +250,6 @@ The macros are single-port without a write mask. Their read data are only valid 
 Sizes and margins
 -----------------
 
-The plan expected about 8,000 um2 of standard cells beside 22,408 um2 of macros (four of 33.25 by 84 um, eight of 16.72 by 84 um). Synthesis at ``LANES`` = 6 gave 9,009 um2, so the core that cells and macros fill to 52% is 60,382 um2, 310.6 by 194.4 um at 1.60:1. Scan, the clock tree and hold repair bring the cells to 11,100 um2 as routed (sign-off placement).
+The plan expected about 8,000 um2 of standard cells beside 22,408 um2 of macros (four of 33.25 by 84 um, eight of 16.72 by 84 um). Synthesis at ``LANES`` = 6 gave 9,009 um2, so the core that cells and macros fill to 52% is 60,382 um2, 310.6 by 194.4 um at 1.60:1. Scan, the clock tree and hold repair bring the cells to 11,268 um2 as routed (sign-off placement).
 
-The requirements estimate about 50,000 cells as placed. No accepted lane count reaches it: at ``LANES`` = 6, the smallest, synthesis gives 55,603 cells and the routed block has 65,341, of which 15,610 are scan flops and 5,498 hold buffers (runs/002-lanes-choice.rst, runs/015-scan-restitch.rst). A lane costs about 3,500 cells, within the plan's estimate, but the rest of the block takes about 35,000 after synthesis against the plan's 20,000. The planned size is therefore about 65,000 cells as placed, at six lanes. The floorplan, clocking and power plan are in the implementation document (Eyre-DDCE implementation).
+The requirements estimate about 50,000 cells as placed. No accepted lane count reaches it: at ``LANES`` = 6, the smallest, synthesis gives 55,769 cells and the routed block has 67,167, of which 15,610 are scan flops and 5,987 hold buffers (runs/002-lanes-choice.rst, runs/018-final-signoff.rst). A lane costs about 3,500 cells, within the plan's estimate, but the rest of the block takes about 35,000 after synthesis against the plan's 20,000. The planned size is therefore about 67,000 cells as placed, at six lanes. The floorplan, clocking and power plan are in the implementation document (Eyre-DDCE implementation).

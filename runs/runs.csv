@@ -25,3 +25,5 @@ restitch-cts,9195746,6,54,clock tree repair (chains stitched again),57.65,0.00,7
 restitch-final,9195746,6,54,final (chains stitched again),91.53,0.00,8.85,0,0,33621,65341,015-scan-restitch.rst
 signoff-3,83ecb29,6,54,whole sign-off (PASS),95.56,0.00,10.20,0,0,33508,65341,016-closure-signoff.rst
 weight-select,f48fb99,6,54,equivalence of the placed netlist (proved after the fix),,,,,,,,017-weight-select-equivalence.rst
+signoff-4,f48fb99,6,54,whole sign-off (PASS),75.63,0.00,8.83,0,0,33676,67167,018-final-signoff.rst
+signoff-clean-2,31b7413,6,54,make signoff from a clean checkout (PASS),95.56,0.00,10.20,0,0,33508,65341,018-final-signoff.rst

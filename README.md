@@ -1,35 +1,35 @@
 # Eyre-DDCE
 
-Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7 at 1.1 GHz, with six update lanes, about 65,000 cells and twelve SRAM macros.
+Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7 at 1.1 GHz, with six update lanes, about 67,000 cells and twelve SRAM macros.
 
 ![layout](runs/layout.png)
 
 ## Targets and results
 
-Figures from the routed design built by `make gds` at commit 83ecb29 (later commits change documents, records and a reason text of the sign-off configuration only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/016-closure-signoff.rst) and by the own checks named in the last column. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Figures from the routed design built by `make gds` at commit f48fb99 (later commits change documents and records only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/018-final-signoff.rst) and by the own checks named in the last column. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, clk_core 909 ps | slack 0 or more | +95.6 ps | sign-off slack |
-| hold at SS and FF | slack 0 or more | +28.6 ps (SS), +10.2 ps (FF) | sign-off slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, clk_core 909 ps | slack 0 or more | +75.6 ps | sign-off slack |
+| hold at SS and FF | slack 0 or more | +23.9 ps (SS), +8.8 ps (FF) | sign-off slack |
 | clk_cfg 1,818 ps, asynchronous to clk_core | met | met (crossings bounded at 909 ps) | sign-off slack, crossings |
-| clk_core skew | 80 ps | 37.6 ps (SS), 21.1 ps (FF) | `make clock-report` |
-| clk_core insertion delay | 350 ps | 298 ps mean, 320 ps latest (SS) | `make clock-report` |
-| port registers off their mean | 5% of the period or 30 ps | 20.4 ps | sign-off clocks |
+| clk_core skew | 80 ps | 29.3 ps (SS), 20.8 ps (FF) | `make clock-report` |
+| clk_core insertion delay | 350 ps | 298 ps mean, 314 ps latest (SS) | `make clock-report` |
+| port registers off their mean | 5% of the period or 30 ps | 13.8 ps | sign-off clocks |
 | scan shift at 100 MHz, chains of at most 300 flops | 300 | 54 chains, longest 292, every chain flushed | `make shift-sim-final` |
-| SLVT share of cells | 35% | 0.7% | `make slvt-final` |
-| static IR drop per rail | 2.5% | 0.51% (3.58 mV) | sign-off ir |
+| SLVT share of cells | 35% | 0.5% | `make slvt-final` |
+| static IR drop per rail | 2.5% | 0.63% (4.44 mV) | sign-off ir |
 | field latency | 800 cycles | 613 cycles | bench workload |
 | estimate read latency outside an update | 5 cycles | 4 cycles | bench workload |
 | pass issue cycles, lanes | 598, lanes x cycles 3,593 | 598 at 6 lanes, 3,588 | bench workload |
 | macro area | 22,400 to 22,415 um2 | 22,408 um2 | sign-off goals |
 | die area (outline fixed at RTL freeze) | 60,350 to 60,400 um2 | 60,382 um2, 310.608 x 194.4 um (1.60:1) | sign-off goals |
-| starting utilization | 52% | 52.0% at RTL freeze, 51.9% with the current netlist | floorplan stage, `make check-floorplan` |
+| starting utilization | 52% | 52.0% (at RTL freeze and with the current netlist) | floorplan stage, `make check-floorplan` |
 | manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings, non-leaf clock wire under double spacing | 0, 0, 0, 0 | 0, 0 um, 0, 0 um (worst spacing 0.073 um against 0.064) | `make check-rules-final` |
 | reserved M7 tracks free in the abstract LEF | all | 1,214 of 1,214 | `make handoff` |
-| cells as placed | about 50,000 (estimate) | 65,341 (55,591 synthesized), 5,498 of them hold buffers | flow's final stage, sign-off; runs/015 |
+| cells as placed | about 50,000 (estimate) | 67,167 (55,769 synthesized), 5,987 of them hold buffers, 93 on scan paths | flow's final stage, sign-off, `make scan-report` |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
-| power on the workload | not specified | 88.6 mW (73.3 mW in the macros) | sign-off power |
+| power on the workload | not specified | 88.7 mW (73.3 mW in the macros) | sign-off power |
 
 ## Status
 
@@ -45,7 +45,7 @@ Closed:
 
 Open, though no check fails on it (so `signoff/pending` has no rows):
 
-- The block is larger than the planned 50,000 cells: 55,591 after synthesis at the smallest accepted lane count, and 65,341 as placed, of which 15,610 are scan flops and 5,498 hold buffers. The specification keeps a planned size of about 65,000 with its reason (Eyre-DDCE specification, Sizes and margins).
+- The block is larger than the planned 50,000 cells: 55,769 after synthesis at the smallest accepted lane count, and 67,167 as placed, of which 15,610 are scan flops and 5,987 hold buffers. The specification keeps a planned size of about 67,000 with its reason (Eyre-DDCE specification, Sizes and margins).
 - One mutant survives: the LTF pass's own zeroing of the class counts, which the new-packet rule makes redundant, so no test can reach it (Eyre-DDCE specification, Pass).
 - Paths through the SRAMs, their power and the IR drop rest on the macros' typical-only views, so those figures are estimates. The SRAMs have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - Sign-off's routing check holds the nets of the trunk rule to the LEF's spacing only. The rule itself is measured by the manufacturability check's fourth figure.
