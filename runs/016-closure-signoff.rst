@@ -54,4 +54,4 @@ routed wire                                 557,328 um            567,204 um
 SLVT share                                  0.2%                  0.7%
 ==========================================  ====================  ====================
 
-Not run here: ``make signoff`` from a clean checkout, which follows in run 017.
+Not run here: ``make signoff`` from a clean checkout, which run 018 reports.
