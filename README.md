@@ -76,7 +76,7 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 | `tb/` | self-checking testbench and SRAM models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pin file, power grid, rules, scan, placement, clock tree, routing and final stages |
-| `scripts/` | own checks: floorplan and scan targets, manufacturability, SLVT share, clocks, shift simulation |
+| `scripts/` | own checks: floorplan and scan targets, manufacturability, SLVT share, clocks, shift simulation, scan report |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
