@@ -6,7 +6,7 @@ Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-p
 
 ## Targets and results
 
-Figures from the routed design built by `make gds` at commit f48fb99 (later commits change documents and records only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/018-final-signoff.rst) and by the own checks named in the last column. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Figures from the routed design built by `make gds` at commit f48fb99 (later commits change documents and records only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/018-final-signoff.rst) and by the own checks named in the last column. `make signoff` on a clean checkout of commit ecb1fa1 rebuilt the same design to GDS and gave SIGNOFF PASS again, with all 20 recorded figures within 2% and its own checks and hand-off steps passing (13 passed, 0 failed, runs/019-clean-checkout.rst). Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
