@@ -1,12 +1,15 @@
 Eyre-DDCE integration notes
 ===========================
 
-``eyre_ddce`` is one flat hard macro in ASAP7: about 67,000 standard cells and twelve SRAM macros, clocked
-by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places two copies, one for each radio. These
-notes give what the SoC needs to place, supply, route over and time the block. Ports and their protocols
-are in the interface document (Eyre-DDCE interface). Unless a figure names another source, it comes from the
-routed design of commit f48fb99 (``build/eyre_ddce/6_final.odb``) and the views that ``make handoff`` wrote
-from it.
+``eyre_ddce`` is one flat hard macro in ASAP7 with about 67,000 standard cells and twelve SRAM macros,
+clocked by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places two copies, one for each radio.
+These notes give what the SoC needs to place, supply, route over, time and test the block. Ports and their
+protocols are in the interface document (Eyre-DDCE interface).
+
+The design is the routed database of commit f48fb99 (``build/eyre_ddce/6_final.odb``). Its whole sign-off is
+run 018 (Sign-off of the closure design), and run 019 (Sign-off from a clean checkout) rebuilt it from a
+clean checkout with identical figures. Each figure below names the run that made it. Where no run record
+holds a figure, we name the make target that printed it on that database.
 
 Delivered views
 ---------------
@@ -65,36 +68,128 @@ no layout for them. The manufacturability report on the final database reads::
         from special of VSS)
     MANUFACTURABILITY PASS
 
-Outline and pins
-----------------
+Outline and orientation
+-----------------------
 
-The outline is 310.608 by 194.400 um with its origin at the lower left corner (``DIEAREA`` of
-``build/eyre_ddce/6_final.def``). Signal pins lie on the south and east edges only. The pin file gives the
-order along each edge.
+The outline is 310.608 by 194.4 um (60,382 um2) with its origin at the lower left corner, the ``DIEAREA``
+of ``build/eyre_ddce/6_final.def``. Run 018's sign-off found the die area within its goal of 60,350 to
+60,400 um2. The long edge at y = 0 is south and the edge at x = 310.608 um is east. Signal pins lie on
+these two edges only.
 
-========  =====  =====  ======================  ============================================================
-edge      layer  pins   span                    groups, in order
-========  =====  =====  ======================  ============================================================
-south     M3     255    x = 54.828 to 241.398   FFT data and estimate data of chains 0 and 1, the control
-                                                group (FFT and estimate controls), then chains 2 and 3
-east      M4     294    y = 2.592 to 192.216    noise, decoded bits and ``rst_core_n``, then ``clk_core`` at
-                                                y = 97.2, then scan, AXI4-Lite, ``clk_cfg`` and ``rst_cfg_n``
-========  =====  =====  ======================  ============================================================
+The kit's M7 runs vertically, and the reserved tracks are M7 tracks, so the block must never be turned by
+90 degrees. The SoC may place it in R0, MX, MY or R180. MX flips y and keeps the x of every vertical track.
+MY flips x, and R180 flips both, so they take x to 310.608 - x. The last M7 track lies 0.064 um inside the
+east edge against 0.016 um at the west, so in MY and R180 the block's M7 grid and its reserved tracks take
+other offsets from the corner of the placed block:
 
-South pins are 0.018 by 0.038 um and east pins 0.084 by 0.024 um, each on a track of its layer. The wide
-buses follow the receive datapath's order (chain 0 to 3, I before Q, LSB first), so the SoC's FFT and
-equalizer can face the south edge with their own bits in the same order. The pin file lists 54 scan
-chains.
+===========  ==================  ================  ================  ================
+orientation  reserved M7 tracks  M7 grid           south pins (M3)   east pins (M4)
+===========  ==================  ================  ================  ================
+R0           0.016 + 0.256 m     0.016 + 0.064 k   0.009 + 0.036 k   0.012 + 0.048 k
+MX           0.016 + 0.256 m     0.016 + 0.064 k   0.009 + 0.036 k   0.036 + 0.048 k
+MY           0.064 + 0.256 m     0.064 k           0.027 + 0.036 k   0.012 + 0.048 k
+R180         0.064 + 0.256 m     0.064 k           0.027 + 0.036 k   0.036 + 0.048 k
+===========  ==================  ================  ================  ================
+
+Positions are in um from the lower left corner of the placed block, x for the vertical layers M7 and M3
+and y for M4, with m = 0 to 1213. The grids are the ``TRACKS`` of the final DEF (run 018). Mirroring also
+moves the pins and reverses their order along the mirrored direction:
+
+===========  ==========================================  ==============================================
+orientation  south group of pins                         east group of pins
+===========  ==========================================  ==============================================
+R0           south edge, chain 0 at the west end         east edge, ``noise_valid`` at the south end
+MX           north edge, chain 0 at the west end         east edge, ``rst_cfg_n`` at the south end
+MY           south edge, chain 3 at the west end         west edge, ``noise_valid`` at the south end
+R180         north edge, chain 3 at the west end         west edge, ``rst_cfg_n`` at the south end
+===========  ==========================================  ==============================================
+
+Let the SoC's M7 tracks lie at x = g + 0.064 k and its radio sample buses on every fourth of them,
+x = b + 0.256 n. The reserved tracks then fall on the bus tracks, and the whole M7 grid on the SoC's, when
+the block's origin X0 (the lower left corner of the placed block) meets
+
+- X0 = b - 0.016 (mod 0.256) in R0 and MX,
+- X0 = b - 0.064 (mod 0.256) in MY and R180.
+
+The y of the origin does not matter to M7, since the reserved tracks run the full height.
+
+As an example, take an SoC whose tracks have the block's offsets from its own origin (M3 at 0.009, M4 at
+0.012, M7 at 0.016 um). In R0, X0 must be a multiple of 0.064 um for M7 and of 0.036 um for the south pins,
+so a multiple of 0.576 um, and Y0 a multiple of 0.048 um for the east pins. With X0 = 0.576 i, the reserved
+tracks are the SoC's M7 tracks k = i (mod 4), so i chooses the class of tracks that carries the buses. MX
+takes the same X0 and Y0 = 0.024 (mod 0.048). In MY and R180 no X0 puts both the M7 grid and the south pins
+on such an SoC's grid, and the south pins stay at least 0.002 um off its M3 tracks. R0 and MX are therefore
+the orientations we intend. The abstract carries no ``SYMMETRY`` statement.
+
+Pins
+----
+
+The pin file ``flow/eyre_ddce.pins`` (delivered as ``eyre_ddce.pins``) lists every signal pin with its edge
+and group. The south edge comes first, and each edge is listed in order along it, west to east on the
+south edge and south to north on the east edge. ``flow/pin_file.py`` writes it from the ports of the
+synthesized top, and ``flow/pins.tcl`` spreads each group evenly over its stretch of edge with every pin on
+a track. Buses run LSB first, and ``fft_data`` and ``est_rsp_data`` keep the receive datapath's order
+(chain 0 to 3, I before Q), so the SoC's FFT and equalizer can face the south edge with their bits in the
+same order.
+
+The tables give each group in the file's order, with the centres of its first and last pin from the
+``PINS`` section of ``build/eyre_ddce/6_final.def`` (run 018), in R0. The south edge has 255 pins on M3,
+each 0.018 by 0.038 um:
+
+=========  ===========================================================  ====  =====================
+group      ports, in order                                              pins  x, um
+=========  ===========================================================  ====  =====================
+chain0     ``fft_data`` 0 to 23                                         24    54.837 to 72.693
+chain0     ``est_rsp_data`` 0 to 31                                     32    73.449 to 97.533
+chain1     ``fft_data`` 24 to 47                                        24    102.753 to 119.709
+chain1     ``est_rsp_data`` 32 to 63                                    32    120.429 to 143.289
+control    ``fft_valid``, ``fft_first``, ``fft_last``, ``fft_symbol``,  16    143.793 to 148.113
+           ``fft_tone``
+control    ``est_req_valid``, ``est_req_tone``, ``est_req_ready``,      15    148.401 to 152.433
+           ``est_rsp_valid``, ``est_rsp_field``
+chain2     ``fft_data`` 48 to 71                                        24    152.937 to 169.893
+chain2     ``est_rsp_data`` 64 to 95                                    32    170.613 to 193.473
+chain3     ``fft_data`` 72 to 95                                        24    198.693 to 216.549
+chain3     ``est_rsp_data`` 96 to 127                                   32    217.305 to 241.389
+=========  ===========================================================  ====  =====================
+
+The pins of a chain group are 0.72 to 0.792 um apart, and the control pins 0.288 um. The east edge has 294
+pins on M4, each 0.084 by 0.024 um:
+
+=========  ===========================================================  ====  =====================
+group      ports, in order                                              pins  y, um
+=========  ===========================================================  ====  =====================
+lower      ``noise_valid``, ``noise_chain``, ``noise_subchannel``,      39    2.604 to 49.212
+           ``noise_power``
+lower      ``dec_valid``, ``dec_first``, ``dec_last``, ``dec_data``,    36    50.460 to 93.372
+           ``dec_ready``
+lower      ``rst_core_n``                                               1     94.572
+clock      ``clk_core``                                                 1     97.212
+upper      ``scan_en``                                                  1     99.420
+upper      ``scan_in`` 0 to 53                                          54    99.852 to 122.604
+upper      ``scan_out`` 0 to 53                                         54    123.036 to 145.788
+upper      AXI4-Lite, ports in alphabetical order from ``axi_araddr``   106   146.220 to 191.340
+           to ``axi_wvalid``
+upper      ``clk_cfg``                                                  1     191.772
+upper      ``rst_cfg_n``                                                1     192.204
+=========  ===========================================================  ====  =====================
+
+The lower group's pins are 1.2 to 1.248 um apart and the upper group's 0.384 to 0.432 um. M3 and M4 carry
+no supply, so no pin meets a strap.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on M9: 29 straps each, 1.6 um wide and the full height of the block, one strap
-of each net every 10.8 um. ``VSS`` straps start at x = 1.2 um and ``VDD`` straps at x = 4.0 um. They reach
-0.009 um past the north and south edges. The SoC joins them from above, with V9 cuts from its own
-horizontal straps on the Pad layer, or end-on with M9 straps of the same place and width beyond the north or
-south edge. The block's own M8 straps (horizontal, 0.288 um, 5.4 um apart) lie under M9 over the whole
-block, so the SoC's M8 and M9 must stay off it.
+The grid is the one ``flow/pdn.tcl`` built for the final database, and the figures here are read from the
+abstract that ``make handoff`` wrote from it in run 018. ``VDD`` and ``VSS`` are pins on M9, 29 straps each,
+1.6 um wide and the full height of the block, one strap of each net every 10.8 um. In R0 and MX the ``VSS``
+straps start at x = 1.2 um and the ``VDD`` straps at x = 4.0 um. In MY and R180 the first strap from the
+west is ``VDD`` at 2.608 um and the first ``VSS`` strap starts at 5.408 um. The straps reach 0.009 um past
+the north and south edges. The SoC joins them from above, with V9 cuts from its own horizontal straps on the
+Pad layer, or end-on with M9 straps of the same place and width beyond the north or south edge. The block's
+own M8 straps (horizontal, 0.288 um, 5.4 um apart) lie under M9 over the whole block, so the SoC's M8 and M9
+must stay off it. Between M6 and M8 the grid lands only on M7 tracks 4m+2, off the reserved tracks (run 004,
+Power grid across M7).
 
 The LEF also lists, under both supply pins, short pieces of the M1 and M2 rails and of the M5, M6 and M8
 straps where they meet the outline. They only mark the ends of the grid and are not meant for connection.
@@ -103,15 +198,16 @@ Reserved M7 tracks
 ------------------
 
 Every fourth track of the block's own M7 grid is left free for the SoC's radio sample buses. The grid is the
-one of the final DEF (``TRACKS X 16 DO 4853 STEP 64 LAYER M7``): vertical tracks at 0.016 um plus a multiple of
-0.064 um. The technology LEF gives the pitch but no offset. The reserved tracks are
+one of the final DEF (``TRACKS X 16 DO 4853 STEP 64 LAYER M7``), vertical tracks at 0.016 um plus a multiple
+of 0.064 um. The technology LEF gives the pitch but no offset. In R0 the reserved tracks are
 
     x = 0.016 + 0.256 m um, for m = 0 to 1213,
 
 so 1,214 tracks, the last at 310.544 um, each free over the whole height of the block. Inside the block
 they carried routing obstructions one wire wide, which kept the router off them. These obstructions are
 taken out of the abstract, and the block's M7 shapes (clock trunk, signal wires and the power grid's via
-landings, all on tracks 4m+1 to 4m+3) are kept one by one.
+landings, all on tracks 4m+1 to 4m+3) are kept one by one. The manufacturability check of run 018 found no
+block shape on a reserved track (``reserved_track_shapes 0``).
 
 The SoC's wires on these tracks must be of minimum width (0.032 um). The block's wires on the neighbouring
 tracks lie exactly 0.048 um from the reserved centre lines, which is half a wire plus the least spacing of
@@ -119,16 +215,18 @@ tracks lie exactly 0.048 um from the reserved centre lines, which is half a wire
 
 ``scripts/check_abstract_tracks.py`` holds the delivered abstract to this. It reads the grid from the final
 DEF and counts a track as blocked where any M7 pin or obstruction shape of the abstract comes nearer to its
-centre line than 0.048 um. On the delivered abstract it reads::
+centre line than 0.048 um. On the abstract of the final database, which keeps 15,731 M7 shapes in 1.8 MB,
+``make handoff`` printed in run 018, and again in run 019::
 
     reserved tracks checked 1214
     reserved tracks blocked 0
     ABSTRACT TRACKS PASS
 
 ``make abstract-tracks-fault`` writes an abstract with the obstructions left in, and the check refuses it
-with all 1,214 tracks blocked.
+with all 1,214 tracks blocked (runs 018 and 019).
 
-The abstract writer's options were tried on the final database, each result judged by the same check:
+We chose the abstract writer's options on the routed design of commit 7eb9ab7 (71,205 cells, the design
+of run 012, Whole sign-off passes), each result judged by the same check:
 
 =================================================  ===========  ==================  =======
 abstract                                           M7 shapes    tracks blocked      size
@@ -160,18 +258,21 @@ M9      vertical    supply pins                                                 
 Pad     horizontal  not used                                                     free
 ======  ==========  ===========================================================  ==========================
 
-Signals and clocks route on M2 to M7 (``set_routing_layers`` in ``flow/settings.tcl``). The clock nets
-above the leaf level run on M6 and M7 at double spacing. The manufacturability check measures no trunk
-wire nearer than 0.064 um to another shape on its layer, and 0.073 um at the least (the report above). On
-M7 the trunk lies only on tracks 4m+2, 0.096 um from the reserved tracks.
+Signals and clocks route on M2 to M7 (``set_routing_layers`` in ``flow/settings.tcl``), and run 018's
+sign-off found no net above M7. The clock nets above the leaf level run on M6 and M7 at double spacing. The
+manufacturability check of run 018 measures no trunk wire nearer than 0.064 um to another shape on its
+layer, and 0.073 um at the least. On M7 the trunk lies only on tracks 4m+2, 0.096 um from the reserved
+tracks, since tracks 4m+1 and 4m+3 would sit at single spacing from them (run 013, Double spacing of the
+clock trunk, measured).
 
 Clocks
 ------
 
-``clk_core`` enters at y = 97.2 um on the east edge and ``clk_cfg`` at y = 191.76 um. Each has a tree of LVT
-buffers. The SRAM clock pins hang on the register tree. The flow's clock report of the final stage
-(``build/eyre_ddce/6_final.clock.txt``) measures from each clock port, driven by the constraints' port
-driver, to the register clock pins:
+``clk_core`` enters at y = 97.212 um on the east edge and ``clk_cfg`` at y = 191.772 um (pin centres, in R0).
+Each has a tree of LVT buffers. The SRAM clock pins hang on the register tree. The clock report measures
+from each clock port, driven by the constraints' port driver, to the register clock pins. The flow's final
+stage writes it as ``build/eyre_ddce/6_final.clock.txt``, and ``make clock-report`` printed the same table on
+the final database in run 018 (whose record gives the SS row of ``clk_core``):
 
 ========  ======  =====  ==================  ==============  ========
 clock     corner  sinks  insertion, ps       mean, ps        skew, ps
@@ -182,8 +283,9 @@ clk_cfg   slow    177    83.3 to 85.9        84.2            2.6
 clk_cfg   fast    177    47.8 to 49.4        48.6            1.6
 ========  ======  =====  ==================  ==============  ========
 
-The timing views carry the tree as their clock tree paths, from an ideal edge at the pin. At zero input
-transition they read, in ps:
+The targets are 80 ps of skew and 350 ps of insertion delay. The functional timing views carry the tree as
+their clock tree paths, from an ideal edge at the pin (see Timing views). At zero input transition the views
+that ``make handoff`` wrote from the final database in run 018 read, in ps:
 
 ========  ============  ============  ============
 clock     slow          typical       fast
@@ -258,25 +360,168 @@ arrival from the timing views added.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously at the port and released through a synchronizer of
-their own domain. The raw reset must reach every register within 909 ps and has no hold check. Either reset
-can be asserted alone.
+Both resets are active low. Each is asserted asynchronously at its port and released through its domain's
+two-flop reset synchronizer, so the logic leaves reset at the second rising edge of its clock that samples
+the port high (Eyre-DDCE specification, Resets). The raw reset drives only the two flops of that
+synchronizer, which have an asynchronous set and sit on no scan chain. The constraints bound it by 909 ps
+from the port and take off its hold check, and run 018's sign-off found 779 ps of recovery slack at SS on
+``rst_core_n``. Either reset can be asserted alone:
 
 ==============  ========  ========================================================================
 reset           domain    effect
 ==============  ========  ========================================================================
 ``rst_core_n``  clk_core  Aborts a pass and the noise stream and clears the sums. Nothing is published
-                          (``est_rsp_field`` reads 0 and data are zero). The held field, the open
-                          symbol and the stored bits are forgotten, both counts return to zero, and error
-                          events not yet delivered are dropped. ``est_req_ready`` and ``dec_ready`` fall
-                          in the cycle it arrives. AXI registers are kept.
-``rst_cfg_n``   clk_cfg   Restores the default weights, clears ERROR and the status copies and ends any
-                          AXI transfer in flight. ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall
-                          in the cycle it arrives. A running pass keeps the weights it took at its start.
+                          (``est_rsp_field`` reads 0 and read data are zero), and a response due during
+                          the reset is not given. The FFT beat and decoded word of the cycle it arrives
+                          in are dropped, the held field, the open symbol and the stored bits are
+                          forgotten, and capture and the parser wait for ``fft_first`` and
+                          ``dec_first``. Both class counts return to zero, error events not yet
+                          delivered to ERROR are dropped, and the core fetches all weights again before
+                          its first pass. ``est_req_ready`` and ``dec_ready`` fall in the cycle it
+                          arrives. The AXI registers, ERROR included, are kept.
+``rst_cfg_n``   clk_cfg   Restores the default weights, clears ERROR and the status copies (STATUS and
+                          LATENCY read 0 until the next crossing round) and ends any AXI transfer in
+                          flight, whose response is lost. ``axi_awready``, ``axi_wready`` and
+                          ``axi_arready`` fall in the cycle it arrives. A running pass keeps the weights
+                          it took at its start, and later passes take the defaults once the core has
+                          fetched them.
 ==============  ========  ========================================================================
 
 After either reset ends, the first transfer on that domain's ports is taken in the cycle after the second
-edge of its clock that samples the reset high.
+edge of its clock that samples the reset high (Eyre-DDCE interface, Where requests meet). The bench's
+``reset_core`` and ``reset_cfg`` runs reset each domain alone in mid-traffic, and both passed in run 018.
+
+Scan
+----
+
+Every register but the four reset synchronizer flops is a scan flop, 15,610 of the 15,614 registers that
+run 018's sign-off counted, and every scan flop sits on one of 54 chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` puts every scan flop in shift and holds every clock gate open through its test
+enable. Each chain holds flops of one clock domain only:
+
+==========  ======  ==========================  =========================================  ======
+domain      chains  ports                       flops per chain                            flops
+==========  ======  ==========================  =========================================  ======
+clk_cfg     1       ``scan_in[0]``,             175                                        175
+                    ``scan_out[0]``
+clk_core    53      ``scan_in[53:1]``,          291 in 41 chains, 292 in chains 5, 9, 14,  15,435
+                    ``scan_out[53:1]``          18, 23, 27, 31, 36, 40, 45, 49 and 53
+all         54                                  longest 292                                15,610
+==========  ======  ==========================  =========================================  ======
+
+The counts come from ``build/eyre_ddce/4_cts_tree.scan_chains.txt`` of the final database (run 018), which
+lists every flop by chain and position from ``scan_in``, with its domain, instance and inversion. The clock
+tree stage stitched the chains again by clock leaf and wrote this list (run 015, Scan chains stitched again
+after the clock tree). The list that placement wrote, ``scan_chains.txt``, has the same chain lengths in
+another order and does not fit the routed netlist.
+
+Since chains never mix the two clocks, no hop crosses between ``clk_core`` and ``clk_cfg`` and no lockup
+latch is needed. The two flops of each synchronizer stay next to each other on a chain, and no chain ends
+on a flop that captures a crossing.
+
+Polarity
+~~~~~~~~
+
+ASAP7's scan flop (SDFH) has a QN output only, and every hop runs from a flop's QN straight to the next SI
+(``flow/scan_stitch.tcl``, ``flow/scan_restitch.tcl``). Every flop therefore inverts once, and the list
+marks each with 1. Where the replaced flop had a Q output, an inverter behind QN keeps the functional
+output (``flow/scan_swap.tcl``), so only the chain sees the inversion. Counting positions p from 0 at
+``scan_in`` in a chain of L flops, the tester sees:
+
+- A bit shifted in is held by the flop at position p inverted when p is odd.
+- ``scan_out`` repeats ``scan_in`` L shift cycles later, inverted when L is odd. The ``clk_cfg`` chain and
+  the 41 ``clk_core`` chains of 291 flops invert, the 12 chains of 292 do not.
+- The value that position p captured appears at ``scan_out`` after L - 1 - p shift cycles, inverted when
+  L - p is odd.
+
+``scripts/scan_shift_sim.py`` judges the shift by the same rules. It expects at each position the bit
+shifted in, inverted once for every flop up to and including that one, and at ``scan_out`` the input
+delayed by L and inverted by the parity of L.
+
+Shift timing
+~~~~~~~~~~~~
+
+In shift mode both clock ports run at 100 MHz (10 ns), the constraints keep the names ``clk_core`` and
+``clk_cfg``, and the two clocks stay asynchronous to each other. Both resets are held high by case analysis,
+and the tester must hold them high for the whole shift. The scan ports have budgets of 3,000 ps against the
+clock of their chain (see Port budgets). Run 018's sign-off of shift mode gives the following slack:
+
+=====  ============  ============
+check  SS, ps        FF, ps
+=====  ============  ============
+setup  +728.9        +815.9
+hold   +23.9         +8.8
+=====  ============  ============
+
+``scan_en`` is held by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no path from
+it is timed. ``constraints/shift.sdc`` gives it an input delay of 3,000 ps against ``clk_core`` at the
+10 ns shift period, which takes effect only where a tool times ``scan_en`` without the case analysis. We
+have not timed its change between shift and capture, so the tester must change it with both clocks
+stopped and let it settle. In functional mode the SoC must hold ``scan_en`` at 0.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``make shift-sim-final`` simulates the routed netlist of the final database (``build/eyre_ddce/6_final.v``)
+with the kit's cell models and no cell delays, against the chain list above. It holds ``scan_en`` and both
+resets at 1 and shifts all 54 chains together, loading position codes and random bits, and checks every
+flop's QN at checkpoints and every ``scan_out`` for the listed length, order and inversion. It passed in
+run 018 and again in run 019::
+
+    SCAN SHIFT PASS: 54 chains, 15610 flops, 3504 shift cycles at 10 ns
+
+No test patterns were generated, so neither the capture cycle nor the fault coverage has been checked.
+
+Power and IR drop
+-----------------
+
+Sign-off's power check in run 018 gives 88.7 mW on the bench's workload run (``test=workload``, the
+``[power]`` workload of the sign-off configuration). That run streams four packets in 26.1 us, three on all
+896 tones and one on 448, with estimate reads between them. The configuration names no mode or corner for
+power, so the check takes the first mode, ``func``, and the typical corner, TT at 0.70 V and 25 C, with
+``clk_core`` at 909 ps and ``clk_cfg`` at 1,819 ps. Its activity comes from a simulation without cell delays,
+so glitch power is left out.
+
+===============================================================  =======
+part                                                             mW
+===============================================================  =======
+standard cells (clock 3.8, sequential 7.9, combinational 3.8)    15.5
+SRAMs, from their typical Liberty views on the workload          37.3
+SRAMs, assumed by the specification (4 x 4.0 and 8 x 2.5)        36.0
+total                                                            88.7
+===============================================================  =======
+
+The specification assumes 4 mW for each 256x256 macro and 2.5 mW for each 256x128 macro. Sign-off adds
+these figures to each instance on top of what its Liberty view gives, so the 73.3 mW in the SRAMs counts
+both.
+
+At that power the static IR drop of run 018 is 4.44 mV on ``VSS`` and 4.43 mV on ``VDD``, 0.63% of 0.70 V
+on the worse rail against the specification's 2.5% per rail. Both worst points lie at the clock buffer
+``clkbuf_leaf_7_clk_core``, at x = 244.6 um and y = 59.1 to 59.4 um. The sign-off configuration sets no
+``power.sources``, so sign-off feeds each net as an ideal supply over all 29 of its M9 pin shapes. The
+figure is therefore the drop inside the block, from its M9 straps down to the cells.
+
+In the SoC the block's drop adds to that of the SoC's grid up to the block's M9 straps, so the 2.5% per rail
+is shared between the two levels. The block uses 0.63% (4.44 mV of 17.5 mV at 0.70 V), which leaves the
+SoC's grid 1.87% (13.1 mV) at each copy of the block. At 0.70 V the block's 88.7 mW is about 127 mA on each
+rail. The combined drop is for the SoC to compute (see Not checked).
+
+Figures that are estimates
+--------------------------
+
+The SRAM macros have a typical timing and power view only and no layout in the kit. These figures rest on
+those views and are estimates:
+
+- setup and hold slack on paths into and out of the twelve SRAMs (run 018), timed at every corner with the
+  typical view widened by the 10% derate of the constraints
+- the arcs of the timing views that pass through the SRAMs (see Timing views)
+- the clock of each SRAM about 70 ps ahead of the registers, which their typical setup slack allowed (run 007,
+  Clock tree and hold repair)
+- the hold buffers in front of SRAM inputs, which pad the typical view's hold time (30 in run 007 on an
+  earlier design, not counted apart since, and now among the 5,894 functional hold buffers of run 018)
+- the 73.3 mW in the SRAMs, and with it the 88.7 mW on the workload and the IR drop of 0.63% (run 018)
+- DRC and LVS of run 018, which see each SRAM only as the pins and obstructions of its LEF, since the GDS
+  holds empty SRAM cells
 
 Timing views
 ------------
