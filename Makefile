@@ -208,9 +208,13 @@ HANDOFF ?= build/handoff
 HANDOFF_RESULTS = $(abspath $(HANDOFF))
 HANDOFF_CORNERS = slow typical fast
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+VIEW_CHECK_CORNERS = slow fast
+VIEW_CHECKS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF)/check/$(mode).$(corner).txt))
 HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
-	$(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN).manufacturability.txt $(HANDOFF)/$(DESIGN).tracks.txt
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN).$(mode).$(corner).lib)) \
+	$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
+	$(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN).scan_chains.txt $(HANDOFF)/$(DESIGN).manufacturability.txt \
+	$(HANDOFF)/$(DESIGN).tracks.txt $(VIEW_CHECKS)
 
 .PHONY: handoff abstract-tracks-fault
 
@@ -227,23 +231,67 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(HANDOFF)/abstract.stamp
 	@grep "^Abstract" $(HANDOFF)/abstract.log
 
 # The views are timed without the port driver of the constraints.
-$(HANDOFF)/func.views.sdc: constraints/func.sdc
+$(HANDOFF)/%.views.sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-define handoff_corner
-$(HANDOFF)/$(1).stamp: FORCE | $(BUILD)/6_final.odb
+# One session for each mode and corner. The functional session of the slow and fast corners writes the SPEF
+# that the shift session of the same corner reads.
+define handoff_view
+$(HANDOFF)/$(1).$(2).stamp: FORCE | $(BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)
-	$$(call stamp,$(BUILD)/6_final.odb flow/handoff.tcl constraints/func.sdc tools/tools.mk)
+	$$(call stamp,$(BUILD)/6_final.odb flow/handoff.tcl constraints/$(1).sdc tools/tools.mk)
 
-$(HANDOFF)/$(DESIGN).$(1).lib $(2) &: $(HANDOFF)/$(1).stamp $(HANDOFF)/func.views.sdc
-	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_RESULTS) HANDOFF_STEP=$(1) $(LAYOUT) flow/handoff.tcl \
-	    > $(HANDOFF)/$(1).log 2>&1 || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
-	@grep "^worst slack" $(HANDOFF)/$(1).log | sed 's/^/$(1): /'
+$(HANDOFF)/$(DESIGN).$(1).$(2).lib $(3) &: $(HANDOFF)/$(1).$(2).stamp $(HANDOFF)/$(1).views.sdc $(4)
+	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_RESULTS) HANDOFF_STEP=$(2) HANDOFF_MODE=$(1) $(LAYOUT) \
+	    flow/handoff.tcl > $(HANDOFF)/$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF)/$(1).$(2).log; exit 1; }
+	@grep "^worst slack" $(HANDOFF)/$(1).$(2).log | sed 's/^/$(1) $(2): /'
 endef
-$(eval $(call handoff_corner,slow,$(HANDOFF)/$(DESIGN).slow.spef))
-$(eval $(call handoff_corner,typical,))
-$(eval $(call handoff_corner,fast,$(HANDOFF)/$(DESIGN).fast.spef))
+$(eval $(call handoff_view,func,slow,$(HANDOFF)/$(DESIGN).slow.spef,))
+$(eval $(call handoff_view,func,typical,,))
+$(eval $(call handoff_view,func,fast,$(HANDOFF)/$(DESIGN).fast.spef,))
+$(eval $(call handoff_view,shift,slow,,$(HANDOFF)/$(DESIGN).slow.spef))
+$(eval $(call handoff_view,shift,typical,,))
+$(eval $(call handoff_view,shift,fast,,$(HANDOFF)/$(DESIGN).fast.spef))
+
+# VIEW CHECK
+# Slack of each interface group through the timing view in a wrapper, against the flat timing of the routed
+# design under the same port constraints, at the slow and fast corners of both modes.
+
+define view_check
+$(HANDOFF)/check/$(1).$(2).txt: $(HANDOFF)/$(DESIGN).$(1).$(2).lib $(HANDOFF)/$(DESIGN).$(2).spef scripts/check_views.tcl \
+	    constraints/$(1).sdc
+	@mkdir -p $(HANDOFF)/check
+	VIEW_CHECK_STEP=flat VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(2) VIEW_CHECK_DIR=$(HANDOFF)/check \
+	    VIEW_CHECK_DB=$(BUILD)/6_final.odb VIEW_CHECK_SPEF=$(HANDOFF)/$(DESIGN).$(2).spef VIEW_CHECK_SDC=constraints/$(1).sdc \
+	    $(LAYOUT) scripts/check_views.tcl > $(HANDOFF)/check/$(1).$(2).flat.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/check/$(1).$(2).flat.log; exit 1; }
+	VIEW_CHECK_STEP=view VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(2) VIEW_CHECK_DIR=$(HANDOFF)/check \
+	    VIEW_CHECK_LIB=$(HANDOFF)/$(DESIGN).$(1).$(2).lib $(LAYOUT) scripts/check_views.tcl \
+	    > $(HANDOFF)/check/$(1).$(2).view.log 2>&1 || { tail -20 $(HANDOFF)/check/$(1).$(2).view.log; exit 1; }
+	sed -n '/^group /,$$$$p' $(HANDOFF)/check/$(1).$(2).view.log > $$@
+	@tail -1 $$@
+endef
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
+
+.PHONY: view-check view-check-fault
+
+view-check: $(VIEW_CHECKS)
+	@cat $(VIEW_CHECKS)
+
+# The view check must refuse a fast view written from the database after the tree, with estimated wires.
+view-check-fault: $(HANDOFF)/check/func.fast.txt $(BUILD)/4_cts.odb
+	@mkdir -p $(HANDOFF)/fault
+	cp $(HANDOFF)/check/func.fast.flat.txt $(HANDOFF)/check/func.fast.reference.txt \
+	    $(HANDOFF)/check/func.fast.applied.sdc $(HANDOFF)/check/func.fast.wrapper.v $(HANDOFF)/fault/
+	PLANT_FROM=$(BUILD)/4_cts.odb PLANT_SDC=$(HANDOFF)/func.views.sdc PLANTED_LIB=$(HANDOFF)/fault/planted.lib \
+	    $(LAYOUT) tests/view_before_route.tcl > $(HANDOFF)/fault/planted.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/fault/planted.log; exit 1; }
+	@VIEW_CHECK_STEP=view VIEW_CHECK_MODE=func VIEW_CHECK_CORNER=fast VIEW_CHECK_DIR=$(HANDOFF)/fault \
+	    VIEW_CHECK_LIB=$(HANDOFF)/fault/planted.lib $(LAYOUT) scripts/check_views.tcl > $(HANDOFF)/fault/check.log 2>&1; \
+	    status=$$?; tail -1 $(HANDOFF)/fault/check.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "^VIEW CHECK FAIL" $(HANDOFF)/fault/check.log; then \
+	    echo "view-check-fault: the check ended with $$status and did not refuse the view"; exit 1; fi
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF)
@@ -252,6 +300,11 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 $(HANDOFF)/$(DESIGN).pins: $(PIN_FILE)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# Flop order of every chain, as restitched after the clock tree, for the test program.
+$(HANDOFF)/$(DESIGN).scan_chains.txt: $(BUILD)/4_cts_tree.odb
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/4_cts_tree.scan_chains.txt $@
 
 $(HANDOFF)/rules.stamp: FORCE | $(BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)

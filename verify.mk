@@ -77,7 +77,7 @@ shift-sim-final: $(BUILD)/6_final.odb
 	    --top $(DESIGN) --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
 
 SIGNOFF_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
-	shift-sim-final reset-check handoff abstract-tracks-fault clock-report-fault trunk-spacing-fault
+	shift-sim-final reset-check handoff abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault
 
 whole-signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml

@@ -69,6 +69,12 @@ if {$step eq "abstract"} {
     } else {
         set spliced [lreplace $merged $first [expr {$last - 1}] {*}$shapes]
     }
+    # The block may be mirrored about its x axis, which keeps the reserved M7 tracks where they are.
+    set size [lsearch -regexp $spliced {^\s*SIZE }]
+    if {$size < 0} {
+        error "handoff: the abstract has no SIZE line"
+    }
+    set spliced [linsert $spliced [expr {$size + 1}] "  SYMMETRY X ;"]
     set channel [open $handoff/$design.lef w]
     puts -nonewline $channel [join $spliced "\n"]
     close $channel
@@ -92,6 +98,7 @@ if {$step eq "abstract"} {
 # LIBRARIES OF ONE CORNER
 # Only this corner is loaded: with several, every view takes the slow corner's clock to output. The SRAM
 # macros have a typical view only, which the derates of the constraints widen.
+set mode $::env(HANDOFF_MODE)
 set process [dict get {slow SS typical TT fast FF} $step]
 foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
@@ -105,19 +112,22 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 # PARASITICS
 # The kit's rules hold one model, so every corner gets the same wires. A plain extraction reaches the
-# timer only through a SPEF, so the slow and fast views are timed on the SPEF delivered with them.
+# timer only through a SPEF, so the slow and fast views are timed on the SPEF delivered with them, which
+# the functional session writes and the shift session reads.
 if {$step eq "typical"} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
+} elseif {$mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $handoff/$design.$step.spef
+    read_spef $handoff/$design.$step.spef
+} else {
     read_spef $handoff/$design.$step.spef
 }
 
 # TIMING VIEW
 # The constraints come without their port driver, which the writer would count into every arc.
 set ::clock_tree_built 1
-read_sdc $handoff/func.views.sdc
-write_timing_model -library_name ${design}_$step $handoff/$design.$step.lib
+read_sdc $handoff/$mode.views.sdc
+write_timing_model -library_name ${design}_${mode}_$step $handoff/$design.$mode.$step.lib
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
