@@ -15,8 +15,9 @@ Delivered views
 ---------------
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final database, which it reads and
-never changes. ``flow/handoff.tcl`` runs once for the abstract and the netlist and once for each corner,
-with that corner's libraries alone.
+never changes. ``flow/handoff.tcl`` runs once for the abstract and the netlist and once for each mode and
+corner, with that corner's libraries alone. The same target then times every interface group through the
+slow and fast views against the routed design (see Timing views).
 
 .. list-table::
    :header-rows: 1
@@ -32,28 +33,34 @@ with that corner's libraries alone.
      - ``flow/handoff.tcl``, abstract step
    * - ``eyre_ddce.slow.spef``, ``eyre_ddce.fast.spef``
      - parasitics for the slow and fast views
-     - ``flow/handoff.tcl``, slow and fast steps
-   * - ``eyre_ddce.slow.lib``
-     - timing view, SS, 0.63 V, 100 C
-     - ``flow/handoff.tcl``, slow step
-   * - ``eyre_ddce.typical.lib``
-     - timing view, TT, 0.70 V, 25 C
-     - ``flow/handoff.tcl``, typical step
-   * - ``eyre_ddce.fast.lib``
-     - timing view, FF, 0.77 V, 0 C
-     - ``flow/handoff.tcl``, fast step
+     - ``flow/handoff.tcl``, functional slow and fast steps
+   * - ``eyre_ddce.func.slow.lib``, ``eyre_ddce.shift.slow.lib``
+     - timing views, SS, 0.63 V, 100 C
+     - ``flow/handoff.tcl``, slow step of each mode
+   * - ``eyre_ddce.func.typical.lib``, ``eyre_ddce.shift.typical.lib``
+     - timing views, TT, 0.70 V, 25 C
+     - ``flow/handoff.tcl``, typical step of each mode
+   * - ``eyre_ddce.func.fast.lib``, ``eyre_ddce.shift.fast.lib``
+     - timing views, FF, 0.77 V, 0 C
+     - ``flow/handoff.tcl``, fast step of each mode
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the two modes
      - copied from ``constraints/``
    * - ``eyre_ddce.pins``
      - pin order along each edge
      - copied from ``flow/eyre_ddce.pins``
+   * - ``eyre_ddce.scan_chains.txt``
+     - every scan flop by chain and position, with its domain and inversion
+     - copied from the clock tree stage's list
    * - ``eyre_ddce.manufacturability.txt``
      - the four manufacturability figures of the final database
      - ``scripts/check_manufacturability.tcl``
    * - ``eyre_ddce.tracks.txt``
      - reserved M7 tracks against the abstract
      - ``scripts/check_abstract_tracks.py``
+   * - ``check/MODE.CORNER.txt``
+     - slack of each interface group through the view against the routed design
+     - ``scripts/check_views.tcl``
 
 The GDS is ``build/eyre_ddce/6_final.gds`` (``make gds``). The SRAM cells in it are empty, since the kit has
 no layout for them. The manufacturability report on the final database reads::
@@ -119,7 +126,7 @@ so a multiple of 0.576 um, and Y0 a multiple of 0.048 um for the east pins. With
 tracks are the SoC's M7 tracks k = i (mod 4), so i chooses the class of tracks that carries the buses. MX
 takes the same X0 and Y0 = 0.024 (mod 0.048). In MY and R180 no X0 puts both the M7 grid and the south pins
 on such an SoC's grid, and the south pins stay at least 0.002 um off its M3 tracks. R0 and MX are therefore
-the orientations we intend. The abstract carries no ``SYMMETRY`` statement.
+the orientations we intend, and the abstract allows them with ``SYMMETRY X``.
 
 Pins
 ----
@@ -283,9 +290,9 @@ clk_cfg   slow    177    83.3 to 85.9        84.2            2.6
 clk_cfg   fast    177    47.8 to 49.4        48.6            1.6
 ========  ======  =====  ==================  ==============  ========
 
-The targets are 80 ps of skew and 350 ps of insertion delay. The functional timing views carry the tree as
-their clock tree paths, from an ideal edge at the pin (see Timing views). At zero input transition the views
-that ``make handoff`` wrote from the final database in run 018 read, in ps:
+The targets are 80 ps of skew and 350 ps of insertion delay. The timing views carry the tree as their clock
+tree paths, from an ideal edge at the pin (see Timing views). At zero input transition the functional views
+that ``make handoff`` wrote from the final database read, in ps (run 020, the shift views give the same):
 
 ========  ============  ============  ============
 clock     slow          typical       fast
@@ -302,60 +309,39 @@ Port budgets
 ------------
 
 Every budget is counted from the clock edge as it reaches the block's own port registers (at their mean
-arrival), not at the clock pin. Minimum delays are 0 throughout, so the SoC owns hold on its side.
+arrival), not at the clock pin. Minimum delays are 0 throughout, so the SoC owns hold on its side. The
+slack columns give the worst slack of each group in functional mode, setup at SS and hold at FF, which are
+the worse corner of each. They come from the flat timing of the routed design without the common-path
+credit (run 020, see Timing views). The shift mode keeps the functional budgets and gives the same hold
+slack, with the setup slack larger by the longer period.
 
-.. list-table::
-   :header-rows: 1
+==================================================  ========  ===================  ============  ========  =======
+ports                                               clock     functional, ps       shift, ps     setup SS  hold FF
+==================================================  ========  ===================  ============  ========  =======
+``fft_*``                                           clk_core  in 410               in 410        +219.5    +17.7
+``est_req_valid``, ``est_req_tone``                 clk_core  in 365               in 365        +88.6     +18.7
+``est_req_ready``                                   clk_core  out 410              out 410       +143.6    +72.0
+``est_rsp_*``                                       clk_core  out 410              out 410       +237.1    +17.5
+``dec_valid``, ``dec_first``, ``dec_last``,         clk_core  in 500               in 500        +89.3     +18.5
+``dec_data``
+``dec_ready``                                       clk_core  out 500              out 500       +53.9     +63.6
+``noise_*``                                         clk_core  out 455              out 455       +108.4    +54.7
+AXI4-Lite inputs                                    clk_cfg   in 730               in 730        +177.7    +16.6
+AXI4-Lite outputs                                   clk_cfg   out 730              out 730       +177.7    +30.4
+``scan_in``                                         chain's   in 30% of period     in 3,000      +291.6    +18.7
+``scan_out``                                        chain's   out 30% of period    out 3,000     +239.6    +29.2
+``scan_en``                                         clk_core  held at 0            held at 1     none      none
+``rst_core_n``, ``rst_cfg_n``                                 909 to the           held at 1     +774.2
+                                                              synchronizer
+==================================================  ========  ===================  ============  ========  =======
 
-   * - ports
-     - clock
-     - functional, ps
-     - scan shift, ps
-   * - ``fft_*``
-     - clk_core
-     - in 410
-     - in 410
-   * - ``est_req_valid``, ``est_req_tone``
-     - clk_core
-     - in 365
-     - in 365
-   * - ``est_req_ready``, ``est_rsp_*``
-     - clk_core
-     - out 410
-     - out 410
-   * - ``dec_valid``, ``dec_first``, ``dec_last``, ``dec_data``
-     - clk_core
-     - in 500
-     - in 500
-   * - ``dec_ready``
-     - clk_core
-     - out 500
-     - out 500
-   * - ``noise_*``
-     - clk_core
-     - out 455
-     - out 455
-   * - AXI4-Lite
-     - clk_cfg
-     - 730 both ways
-     - 730 both ways
-   * - ``scan_in``, ``scan_out``
-     - the clock of the chain's flops
-     - 30% of the period (272.7 on clk_core, 545.4 on clk_cfg)
-     - 3,000 both ways
-   * - ``scan_en``
-     - clk_core
-     - held at 0
-     - in 3,000
-   * - ``rst_core_n``, ``rst_cfg_n``
-     -
-     - 909 to any register
-     - held at 1
-
-In functional mode ``clk_core`` has a period of 909 ps and ``clk_cfg`` of 1,818 ps; in shift mode both run at
-10 ns. Both SDC files source the sign-off procedure that finds the port registers' mean arrival
-(``at_mean_arrival``). A tool without it needs each such budget written against the clock itself, with the
-arrival from the timing views added.
+In functional mode ``clk_core`` has a period of 909 ps and ``clk_cfg`` of 1,818 ps, and in shift mode both run
+at 10 ns. The scan ports' functional budget is 272.7 ps on ``clk_core`` and 545.4 ps on ``clk_cfg``. The worst
+AXI4-Lite setup path of both groups is the same combinational path, from ``axi_awvalid`` or ``axi_wvalid`` to
+``axi_awready`` or ``axi_wready`` (Eyre-DDCE interface, AXI4-Lite), which uses both 730 ps budgets in one
+period of ``clk_cfg``. Both SDC files source the sign-off procedure that finds the port registers' mean
+arrival (``at_mean_arrival``). A tool without it needs each such budget written against the clock itself,
+with the arrival of the reference register added (see Timing views).
 
 Resets
 ------
@@ -453,11 +439,22 @@ setup  +728.9        +815.9
 hold   +23.9         +8.8
 =====  ============  ============
 
-``scan_en`` is held by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no path from
-it is timed. ``constraints/shift.sdc`` gives it an input delay of 3,000 ps against ``clk_core`` at the
-10 ns shift period, which takes effect only where a tool times ``scan_en`` without the case analysis. We
-have not timed its change between shift and capture, so the tester must change it with both clocks
-stopped and let it settle. In functional mode the SoC must hold ``scan_en`` at 0.
+``scan_en`` is held by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no timing
+check covers its change between shift and capture, and no view has an arc for it. The input delay of
+3,000 ps that ``constraints/shift.sdc`` gives it takes effect only without the case analysis. The view
+check of run 020 takes the case analysis off in shift mode and measures how long ``scan_en`` takes to reach
+the scan enables of the 15,610 flops and 29 clock gates from the pin:
+
+======  ===============  ===============
+corner  earliest, ps     latest, ps
+======  ===============  ===============
+SS      107.0            1,147.2
+FF      62.2             680.9
+======  ===============  ===============
+
+The tester must therefore change ``scan_en`` at least 1.2 ns before the next active clock edge and hold it
+for 107 ps after the last one, which a 10 ns shift period allows with both clocks running. In functional mode
+the SoC must hold ``scan_en`` at 0.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
@@ -526,31 +523,108 @@ those views and are estimates:
 Timing views
 ------------
 
-The three views are functional mode only. Each was written in a session with its own corner's standard cell
-libraries (LVT and SLVT) and no other, from ``constraints/func.sdc`` without its ``set_driving_cell`` line.
-With several corners loaded, every view takes the slow corner's clock to output. With the port driver, every
-arc would carry its delay (about 25 ps). The SRAM macros have a typical view only, which serves every corner
-under the 10% derate of the constraints, so arcs through them are estimates. The kit's extraction rules
-hold one model, so the slow and fast SPEF files give the same wires and differ only in the last digit of some
-values. The typical view is timed on a direct extraction with the same rules.
+We deliver a Liberty view for each mode and corner (``eyre_ddce.MODE.CORNER.lib``, library
+``eyre_ddce_MODE_CORNER``). Each was written in a session with its own corner's standard cell libraries
+(LVT and SLVT) and no other, from the mode's constraints without their ``set_driving_cell`` line. The shift
+views follow ``shift.sdc``, so their arcs are those of the 10 ns shift clocks with ``scan_en`` at 1 and both
+resets held high. The kit's extraction rules hold one model, so the slow and fast SPEF files give the same
+wires. The typical views are timed on a direct extraction with the same rules.
 
-Each session reports the block's own worst slack under the views' constraints (``build/handoff/CORNER.log``):
+The SoC should read the views as follows:
 
-========  =============  ============
-corner    setup, ps      hold, ps
-========  =============  ============
-slow      61.4           19.1
-typical   154.4          13.0
-fast      211.2          9.1
-========  =============  ============
+- Every port arc is referred to the clock edge at the block's clock pin and already holds the block's clock
+  tree. The same tree stands in the views as their clock tree paths (see Clocks).
+- The delay arcs (clock to output, and the combinational arcs from ``axi_awvalid`` and ``axi_wvalid`` to
+  ``axi_awready`` and ``axi_wready``) hold nominal delays, so the SoC derates them as its own cells. The
+  setup and hold arcs were formed from the block's derated paths, so they must not be derated again.
+- The block's budgets count from its port registers' mean clock arrival, so the SoC's registers that face
+  the block are balanced to that arrival. In the check below they stand on a clock of their own with the
+  latency of the block's reference register in the flat timing:
+
+========  ======  ==============  =============
+clock     corner  early, ps       late, ps
+========  ======  ==============  =============
+clk_core  SS      275.8           320.0
+clk_core  FF      164.8           190.3
+clk_cfg   SS      77.0            91.4
+clk_cfg   FF      44.8            52.4
+========  ======  ==============  =============
+
+``scripts/check_views.tcl`` (in ``make handoff``) times each interface group twice at SS and FF in both
+modes. The flat timing reads the final database with the delivered SPEF and the mode's constraints, port
+driver included. The same constraints, as that session applied them, are then put on a wrapper that holds
+only the view, with the reference registers' clock as above. The check fails where a slack through the
+view differs from the flat slack by more than 5 ps, or where one side has a path and the other none. In
+run 020 every group of both modes agreed within 1.3 ps at both corners. The functional figures, in ps:
+
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+group           setup SS        hold SS         setup FF        hold FF
+--------------  --------------  --------------  --------------  --------------
+\               flat    view    flat    view    flat    view    flat    view
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+FFT in          219.5   220.1   34.4    33.6    333.9   334.5   17.7    16.9
+estimate req.   88.6    89.3    38.3    37.5    286.6   287.2   18.7    17.8
+estimate ready  143.6   142.3   141.4   142.0   288.0   287.0   72.0    72.4
+estimate data   237.1   236.1   43.9    44.4    347.5   346.4   17.5    18.1
+decoded bits    89.3    89.6    32.9    33.3    202.1   202.3   18.5    18.7
+decoded ready   53.9    52.7    128.2   128.7   198.3   197.4   63.6    63.8
+noise           108.4   107.3   119.0   119.5   255.6   254.6   54.7    55.1
+AXI4-Lite in    177.7   177.4   40.6    39.7    233.8   233.5   16.6    15.7
+AXI4-Lite out   177.7   177.4   57.9    57.8    233.8   233.5   30.4    30.5
+scan in         291.6   291.5   36.7    36.7    427.2   426.9   18.7    18.6
+scan out        239.6   238.6   71.8    72.3    373.9   372.8   29.2    29.7
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+
+The shift views agree to the same tenths of a picosecond, with setup slacks larger by the 10 ns period.
+
+The flat figures are taken without the common-path credit. In the flat design the reference register and
+a port register share the upper part of the block's tree, and the timer credits that shared part to the
+output paths, up to 19.3 ps at SS (estimate ready and data, decoded ready, scan out) and 13.9 ps at FF.
+Sign-off's port figures include that credit. The SoC's registers share no part of the block's tree, so at
+the top the credit does not exist, and the views rightly leave it out. The input paths get no credit.
+
+We first compared the views with the flat slack as sign-off reads it and with the SoC's derate also put on
+the view's delay arcs. The output groups then read 10 to 21 ps worse through the view at SS, which is the
+credit, and 3 to 16 ps better once the delay arcs were kept from the derate. Both were faults of the comparison,
+not of the views, so the generation of the views was not changed.
+
+The views leave out:
+
+- the crossings between ``clk_core`` and ``clk_cfg``, which are bounded inside the block by
+  ``set_max_delay -ignore_clock_latency``. The view writer leaves out exceptions with ``-to`` or ``-through``,
+  but no port path depends on them, since every group agrees with the flat timing.
+- the reset bound. The views give each reset pin a setup arc against its clock pin that holds the tree,
+  while the constraints bound the raw reset by 909 ps with clock latency ignored. Under that bound the view
+  reads 954.4 ps of slack at SS where the flat design has 774.2, so the reset row is printed but not
+  compared. The reset's path inside the block takes 134.8 ps at SS and 70.5 ps at FF of the 909 ps, and the
+  SoC should bound the reset's arrival at the pin by the rest (774 ps at SS).
+- the assertion path from each reset pin through its synchronizer's asynchronous set to the ready outputs.
+  The timer does not pass through a set pin, so neither the flat design nor the views time it.
+- ``scan_en``, which both modes hold constant (see Scan).
+- any timing of the SRAMs but their typical view, widened by 10% at every corner, so arcs through them
+  would be estimates. We have not traced whether any port path passes an SRAM.
+
+``make view-check-fault`` writes a fast view from the database after the clock tree, with estimated wires,
+as an early hand-off would, and the check refuses it with 18 slacks off by up to 121 ps (run 020).
+
+Each session also reports the block's own worst slack under the views' constraints
+(``build/handoff/MODE.CORNER.log``, run 020):
+
+========  =============  ============  =============  ============
+corner    func setup     func hold     shift setup    shift hold
+========  =============  ============  =============  ============
+slow      61.4           19.1          724.6          19.1
+typical   154.4          13.0          783.3          13.0
+fast      211.2          9.1           814.1          9.1
+========  =============  ============  =============  ============
 
 Not checked
 -----------
 
-- The views have not been read at a top level and compared with flat timing of the block. Sign-off does not
-  judge a block's Liberty against its layout.
-- No timing view was written for scan shift. A top that times shift needs one made from ``shift.sdc``.
-- The view writer leaves out path exceptions that name ``-through`` or ``-to``, here the crossing bounds
-  between ``clk_core`` and ``clk_cfg``. We have not checked which port arcs, if any, that changes.
+- The views have not been read at an actual top level with the SoC's own clock tree. The check above puts
+  each view in a wrapper under the block's own constraints.
 - The abstract has not been read by a router at a top level, and it has no antenna figures on its pins.
-- The static IR drop of the block inside the SoC's grid has not been computed.
+- The static IR drop of the block inside the SoC's grid has not been computed. The block's figure assumes an
+  ideal supply along every M9 strap (see Power and IR drop).
+- The timing of ``scan_en`` between shift and capture, and the assertion of a reset through to the ready
+  outputs, are not timed (see Scan and Timing views).
