@@ -63,7 +63,7 @@ slow and fast views against the routed design (see Timing views).
      - ``scripts/check_views.tcl``
 
 The GDS is ``build/eyre_ddce/6_final.gds`` (``make gds``). The SRAM cells in it are empty, since the kit has
-no layout for them. The manufacturability report on the final database reads::
+no layout for them. The manufacturability report on the final database reads, in run 018::
 
     M7 obstructions: 1214 on reserved tracks, 0 elsewhere
     reserved_track_shapes 0

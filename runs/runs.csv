@@ -29,3 +29,4 @@ signoff-4,f48fb99,6,54,whole sign-off (PASS),75.63,0.00,8.83,0,0,33676,67167,018
 signoff-clean-2,31b7413,6,54,make signoff from a clean checkout (PASS),95.56,0.00,10.20,0,0,33508,65341,018-final-signoff.rst
 signoff-clean-3,ecb1fa1,6,54,make signoff from a clean checkout (PASS),75.63,0.00,8.83,0,0,33676,67167,019-clean-checkout.rst
 views-check,f48fb99,6,54,hand-off views against flat timing (PASS after the comparison's fixes),75.63,0.00,8.83,0,0,33676,67167,020-timing-views-checked.rst
+release-1.0,f48fb99,6,54,whole sign-off with --release (PASS),75.63,0.00,8.83,0,0,33676,67167,021-release.rst

@@ -4,9 +4,11 @@ Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-p
 
 ![layout](runs/layout.png)
 
+The final layout (`make layout-picture`, `flow/picture.tcl`): SRAM macros in pale green, signal pins as green and lime marks on the south and east edges, port cells in yellow, other standard cells in magenta and the clock trunk above the leaf level in cyan. Signal wires and the supply grid are left out.
+
 ## Targets and results
 
-Figures from the routed design built by `make gds` at commit f48fb99 (later commits change documents and records only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/018-final-signoff.rst) and by the own checks named in the last column. `make signoff` on a clean checkout of commit ecb1fa1 rebuilt the same design to GDS and gave SIGNOFF PASS again, with all 20 recorded figures within 2% and its own checks and hand-off steps passing (13 passed, 0 failed, runs/019-clean-checkout.rst). Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Figures from the routed design built by `make gds` at commit f48fb99 (later commits change documents, records, the hand-off views and the own checks only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/018-final-signoff.rst) and by the own checks named in the last column. `make signoff` on a clean checkout of commit ecb1fa1 rebuilt the same design to GDS and gave SIGNOFF PASS again, with all 20 recorded figures within 2% and its own checks and hand-off steps passing (13 passed, 0 failed, runs/019-clean-checkout.rst). Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -31,14 +33,30 @@ Figures from the routed design built by `make gds` at commit f48fb99 (later comm
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
 | power on the workload | not specified | 88.7 mW (73.3 mW in the macros) | sign-off power |
 
+## Release 1.0
+
+Release 1.0 is the design of commit f48fb99 with its hand-off views. `signoff run signoff/eyre_ddce.toml --release` on its build gave SIGNOFF PASS with nothing open (runs/021-release.rst). `make handoff` writes the views into `build/handoff/` from the final database:
+
+| view | files |
+| --- | --- |
+| layout | `build/eyre_ddce/6_final.gds` (`make gds`), abstract `eyre_ddce.lef` |
+| netlist and parasitics | `eyre_ddce.v`, `eyre_ddce.slow.spef`, `eyre_ddce.fast.spef` |
+| timing | `eyre_ddce.MODE.CORNER.lib` for the `func` and `shift` modes at the slow, typical and fast corners |
+| constraints | `func.sdc`, `shift.sdc` |
+| pins, scan, rules | `eyre_ddce.pins`, `eyre_ddce.scan_chains.txt`, `eyre_ddce.manufacturability.txt`, `eyre_ddce.tracks.txt` |
+| view check | `check/MODE.CORNER.txt`: every interface group through the slow and fast views against the routed design |
+
+The integration notes (doc/integration.rst) say how to place, supply, time and test the block with them.
+
 ## Status
 
 The RTL was frozen at commit e75b9cc. It changed since at commit 0cbbd78, to remove WEIGHT_6, which no sequence of fields could reach (review F1), and at commit f48fb99, where a class count of 3, which never occurs, reads WEIGHT_4 instead of beyond the table of weights, without which the equivalence proof of the placed netlist gave no answer (runs/017).
 
 Closed:
 
-- the whole sign-off of the routed design in both modes (`func`, `shift`) at the SS, TT and FF corners, with SIGNOFF PASS, including the planted fault `r4_gate_reset` (the clock gate's reset term removed), which the bench's `reset_core` run catches (runs/014)
-- the own checks on the routed design: manufacturability with its four figures, SLVT share, clock report, shift simulation of every chain, four-state reset simulation, floorplan and scan targets after placement and after the tree, the reserved tracks in the abstract, and the faults planted for the clock report, the abstract and the trunk spacing
+- the whole sign-off of the routed design in both modes (`func`, `shift`) at the SS, TT and FF corners, with SIGNOFF PASS, including the planted fault `r4_gate_reset` (the clock gate's reset term removed), which the bench's `reset_core` run catches (runs/014), and the release bars (runs/021)
+- the own checks on the routed design: manufacturability with its four figures, SLVT share, clock report, shift simulation of every chain, four-state reset simulation, floorplan and scan targets after placement and after the tree, the reserved tracks in the abstract, the timing views against the flat timing, and the faults planted for the clock report, the abstract, the trunk spacing and the views
+- the timing views of both modes, each interface group timed through the slow and fast views within 1.3 ps of the routed design (runs/020)
 - the clock trunk's double spacing, measured on the routed wires (runs/013)
 - the scan chains stitched again by clock leaf after the tree: hold buffers on scan paths from 8,535 to 60, cells from 73,240 to 65,341 (runs/015)
 - the bench's twelve runs, 100% of lines and 99.7% of branches, mutants 30 of 30 and 19 of 20; the same runs pass at LANES 7 to 10 (`make bench-lanes`, outside CI)
@@ -48,9 +66,12 @@ Open, though no check fails on it (so `signoff/pending` has no rows):
 - The block is larger than the planned 50,000 cells: 55,769 after synthesis at the smallest accepted lane count, and 67,167 as placed, of which 15,610 are scan flops and 5,987 hold buffers. The specification keeps a planned size of about 67,000 with its reason (Eyre-DDCE specification, Sizes and margins).
 - One mutant survives: the LTF pass's own zeroing of the class counts, which the new-packet rule makes redundant, so no test can reach it (Eyre-DDCE specification, Pass).
 - Paths through the SRAMs, their power and the IR drop rest on the macros' typical-only views, so those figures are estimates. The SRAMs have no layout in the kit, so DRC and LVS take them as their LEF pins.
+- The IR drop assumes an ideal supply along every M9 strap of the block, so it is the drop inside the block only. The SoC's share of the 2.5% is left to the SoC.
 - Sign-off's routing check holds the nets of the trunk rule to the LEF's spacing only. The rule itself is measured by the manufacturability check's fourth figure.
 - The four-state reset simulation cannot fail on a clock gate that is not held open in reset, since the gate enables are unknown at power-up there. The bench covers that case.
-- The hand-off Liberty views are written from the functional constraints only, and have not been compared with flat timing at a top.
+- Both modes hold `scan_en` constant, so its change between shift and capture is not timed. The view check measures its settling time (1.15 ns at SS) for the test program.
+- The assertion of a reset through its synchronizer's set pin to the ready outputs is timed neither flat nor in the views, since the timer does not pass a set pin.
+- The views have been checked in a wrapper under the block's own constraints, not at a real top with the SoC's clock tree.
 
 ## Build and test
 
@@ -60,7 +81,7 @@ The test command is `make ci`: the model's checks, the four-state reset simulati
 | --- | --- |
 | `make synth`, `floorplan`, `place` | synthesis and placement, each stage redone only when its inputs' content changes |
 | `make cts`, `route`, `final`, `gds` | clock tree, routing with its ECO, final database, GDS |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, Liberty per corner, SDC, pin file, rule report |
+| `make handoff` | the hand-off views in `build/handoff/` (see Release 1.0), and the check of each timing view against the routed design |
 | `make signoff` | every stage from a clean build to GDS, then the whole sign-off, the own checks and the hand-off views |
 | `make bench` | the twelve testbench runs in Verilator |
 
@@ -70,13 +91,13 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification, interface, implementation notes, design review |
+| `doc/` | specification, interface, implementation notes, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench and SRAM models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pin file, power grid, rules, scan, placement, clock tree, routing and final stages |
-| `scripts/` | own checks: floorplan and scan targets, manufacturability, SLVT share, clocks, shift simulation, scan report |
+| `scripts/` | own checks: floorplan and scan targets, manufacturability, SLVT share, clocks, shift simulation, scan report, timing views |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
