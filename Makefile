@@ -283,7 +283,8 @@ view-check: $(VIEW_CHECKS)
 view-check-fault: $(HANDOFF)/check/func.fast.txt $(BUILD)/4_cts.odb
 	@mkdir -p $(HANDOFF)/fault
 	cp $(HANDOFF)/check/func.fast.flat.txt $(HANDOFF)/check/func.fast.reference.txt \
-	    $(HANDOFF)/check/func.fast.applied.sdc $(HANDOFF)/check/func.fast.wrapper.v $(HANDOFF)/fault/
+	    $(HANDOFF)/check/func.fast.applied.sdc $(HANDOFF)/check/func.fast.wrapper.v \
+	    $(HANDOFF)/check/func.fast.scan_en.txt $(HANDOFF)/fault/
 	PLANT_FROM=$(BUILD)/4_cts.odb PLANT_SDC=$(HANDOFF)/func.views.sdc PLANTED_LIB=$(HANDOFF)/fault/planted.lib \
 	    $(LAYOUT) tests/view_before_route.tcl > $(HANDOFF)/fault/planted.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/fault/planted.log; exit 1; }

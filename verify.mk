@@ -79,8 +79,11 @@ shift-sim-final: $(BUILD)/6_final.odb
 SIGNOFF_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
 	shift-sim-final reset-check handoff abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault
 
+# SIGNOFF_FLAGS=--release judges with the release bars.
+SIGNOFF_FLAGS ?=
+
 whole-signoff: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 signoff:
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \

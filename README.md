@@ -82,7 +82,7 @@ The test command is `make ci`: the model's checks, the four-state reset simulati
 | `make synth`, `floorplan`, `place` | synthesis and placement, each stage redone only when its inputs' content changes |
 | `make cts`, `route`, `final`, `gds` | clock tree, routing with its ECO, final database, GDS |
 | `make handoff` | the hand-off views in `build/handoff/` (see Release 1.0), and the check of each timing view against the routed design |
-| `make signoff` | every stage from a clean build to GDS, then the whole sign-off, the own checks and the hand-off views |
+| `make signoff` | every stage from a clean build to GDS, then the whole sign-off (with the release bars under `SIGNOFF_FLAGS=--release`), the own checks and the hand-off views |
 | `make bench` | the twelve testbench runs in Verilator |
 
 The project needs the installed `signoff` command (the sign-off), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` is the only output folder.
