@@ -30,3 +30,5 @@ signoff-clean-2,31b7413,6,54,make signoff from a clean checkout (PASS),95.56,0.0
 signoff-clean-3,ecb1fa1,6,54,make signoff from a clean checkout (PASS),75.63,0.00,8.83,0,0,33676,67167,019-clean-checkout.rst
 views-check,f48fb99,6,54,hand-off views against flat timing (PASS after the comparison's fixes),75.63,0.00,8.83,0,0,33676,67167,020-timing-views-checked.rst
 release-1.0,f48fb99,6,54,whole sign-off with --release (PASS),75.63,0.00,8.83,0,0,33676,67167,021-release.rst
+release-clean-1,6161a03,6,54,make signoff from a clean checkout (FAIL: view-check-fault crashed),75.63,0.00,8.83,0,0,33676,67167,022-release-clean-checkout.rst
+release-clean-2,cdf77fe,6,54,make signoff with the release bars from a clean checkout (PASS),75.63,0.00,8.83,0,0,33676,67167,022-release-clean-checkout.rst

@@ -8,7 +8,7 @@ The final layout (`make layout-picture`, `flow/picture.tcl`): SRAM macros in pal
 
 ## Targets and results
 
-Figures from the routed design built by `make gds` at commit f48fb99 (later commits change documents, records, the hand-off views and the own checks only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/018-final-signoff.rst) and by the own checks named in the last column. `make signoff` on a clean checkout of commit ecb1fa1 rebuilt the same design to GDS and gave SIGNOFF PASS again, with all 20 recorded figures within 2% and its own checks and hand-off steps passing (13 passed, 0 failed, runs/019-clean-checkout.rst). Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Figures from the routed design built by `make gds` at commit f48fb99 (later commits change documents, records, the hand-off views and the own checks only), by the whole `signoff run signoff/eyre_ddce.toml --record` that gave **SIGNOFF PASS** (runs/018-final-signoff.rst) and by the own checks named in the last column. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit cdf77fe rebuilt the same design to GDS and gave SIGNOFF PASS with the release bars, with all 20 recorded figures within 2% and its own checks and hand-off steps passing (14 passed, 0 failed, runs/022-release-clean-checkout.rst). Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -29,13 +29,14 @@ Figures from the routed design built by `make gds` at commit f48fb99 (later comm
 | starting utilization | 52% | 52.0% (at RTL freeze and with the current netlist) | floorplan stage, `make check-floorplan` |
 | manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings, non-leaf clock wire under double spacing | 0, 0, 0, 0 | 0, 0 um, 0, 0 um (worst spacing 0.073 um against 0.064) | `make check-rules-final` |
 | reserved M7 tracks free in the abstract LEF | all | 1,214 of 1,214 | `make handoff` |
+| timing views against the routed design | not specified | every interface group within 1.3 ps at SS and FF in both modes | `make handoff` (runs/020) |
 | cells as placed | about 50,000 (estimate) | 67,167 (55,769 synthesized), 5,987 of them hold buffers, 93 on scan paths | flow's final stage, sign-off, `make scan-report` |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
 | power on the workload | not specified | 88.7 mW (73.3 mW in the macros) | sign-off power |
 
 ## Release 1.0
 
-Release 1.0 is the design of commit f48fb99 with its hand-off views. `signoff run signoff/eyre_ddce.toml --release` on its build gave SIGNOFF PASS with nothing open (runs/021-release.rst). `make handoff` writes the views into `build/handoff/` from the final database:
+Release 1.0 is commit cdf77fe: the design of commit f48fb99 with its hand-off views. `signoff run signoff/eyre_ddce.toml --release` on its build gave SIGNOFF PASS with nothing open (runs/021-release.rst), and `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of cdf77fe passed sign-off and every own check (runs/022-release-clean-checkout.rst). Later commits change records and the README only. `make handoff` writes the views into `build/handoff/` from the final database:
 
 | view | files |
 | --- | --- |
