@@ -239,3 +239,58 @@ findings changed the flow and its checks, not the RTL.
      - minor
      - The chains are stitched again after the tree, leaf by leaf in order of falling arrival, with the same ports, domains and lengths.
      - ``make shift-sim-final``, ``make check-floorplan-cts``, ``make scan-report`` (runs/015)
+
+Failed SIG check (release 1.1)
+------------------------------
+
+The change after release 1.0, in which bit 31 of a field's last data word carries the decoder's check verdict and a failed field is discarded with DEC_CHECK, was reviewed before its RTL patch in the same way. The reviewer saw only the change and the specification and interface with the change written in. E8 was found while the model's generator was run against the released cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A well-formed LSIG header is discarded for its kind, and its one data word carries ``dec_last`` and bit 31. The verdict rule read it as a field without a framing error (ERROR 0x18), the flag table as no failed field (0x08).
+     - serious
+     - The words of a field discarded for kind are skipped to its ``dec_last`` without a count or a verdict, so it sets DEC_KIND alone. The interface no longer claims a verdict for symbols not yet seen.
+     - ``framing``, model test of the kind discard
+   * - E2
+     - A per-segment SIG field with four blocks whose segment 1 fails its CRC. A decoder marking the last word of that block is ignored, and subchannels 4 to 7 update from wrong bits.
+     - serious
+     - In the per-segment mode the one verdict on the last word covers every block sent, and the decoder sets it if any block failed.
+     - ``framing`` (bit 31 on words 0 to 2 of a per-segment field is not read), model tests of the SIG fields
+   * - E3
+     - Bit 31 of the first word of a SIG block is a data bit, but the changed text said that bit 31 of every other word is ignored, which flips the reference on ten tones of the second symbol.
+     - serious
+     - Only bits that the field format does not use are ignored, and every other bit keeps its meaning.
+     - ``framing``, ``vectors`` (case verdict, step 4), model test of the other words
+   * - E4
+     - LTF pass, failed L-SIG, then the next packet loses its L-LTF. Its L-SIG (code 2, above LTF) starts no new packet and is averaged with the previous packet's LTF estimate.
+     - serious
+     - A stored field that fails its check counts as a pass of its kind for the packet rule only, for first beats two or more cycles after its verdict word.
+     - ``drops`` (L-SIG one and two cycles after the verdict), ``vectors`` (case verdict, steps 7 to 10), model tests of the packet rule
+   * - E5
+     - A verdict word offered in the cycle of a core reset is offered again after it and discarded with DEC_FRAMING, which the interface did not say, and an event taken up to a crossing round before the reset can be lost, not only one taken in the cycle before.
+     - minor
+     - The interface gives the DEC_FRAMING and a window of 48 clk_core cycles in which DEC_CHECK may or may not be set.
+     - ``reset_core``
+   * - E6
+     - A failed SIG field and then a good one for the same symbols give two ``dec_last`` handshakes, and LATENCY could count from either.
+     - minor
+     - Latency counts from the ``dec_last`` that completed the bits, and LATENCY reports the last pass.
+     - ``framing``
+   * - E7
+     - A failed L-SIG field whose RL-SIG is still arriving when a new L-LTF starts sets SYMBOL_DROPPED, which the interface left out.
+     - minor
+     - The interface gives the flag for each state of the failed field when a new first symbol starts.
+     - ``drops``
+   * - E8
+     - The released case framing sets bits 31:24 of an LSIG's last word as unused bits (0xA5). Under the change that word fails its check, so the case's expected passes no longer hold for the changed design.
+     - minor
+     - The changed bench replays the case verdict in place of framing: the same sequence with bit 31 clear in that word, and failed fields between real passes. The released bench and case are unchanged.
+     - ``vectors`` (case verdict)
