@@ -112,7 +112,7 @@ bench-lanes:
 # FUNCTIONAL ECO
 # The patched model's tests, the committed cases of the changed design against the patched generator, and
 # sign-off's functional checks, whole sign-off and hand-off views of the ECO.
-.PHONY: eco-model-test eco-cases eco-signoff-function eco-whole-signoff eco-clock-report eco-handoff
+.PHONY: eco-model-test eco-cases eco-signoff-function eco-whole-signoff eco-clock-report eco-handoff eco-layout-picture
 
 eco-model-test: eco-source
 	cd $(ECO_SRC) && python3 tests/test_model.py
@@ -145,3 +145,7 @@ eco-handoff: $(ECO)/7_eco.odb
 	ln -sfn ../7_1_patch.scan_chains.txt $(ECO_FINAL)/4_cts_tree.scan_chains.txt
 	$(MAKE) --no-print-directory BUILD=$(ECO_FINAL) HANDOFF=$(ECO_HANDOFF) -o $(ECO_FINAL)/6_final.odb \
 	    -o $(ECO_FINAL)/4_cts_tree.odb handoff
+
+eco-layout-picture: $(ECO)/7_eco.odb
+	PICTURE_DEF=$(ECO)/7_eco.def PICTURE_PNG=runs/layout.png $(PICTURE) flow/picture.tcl \
+	    > $(ECO)/layout_picture.log 2>&1 || { tail -20 $(ECO)/layout_picture.log; exit 1; }

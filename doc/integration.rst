@@ -11,6 +11,30 @@ run 018 (Sign-off of the closure design), and run 019 (Sign-off from a clean che
 clean checkout with identical figures. Each figure below names the run that made it. Where no run record
 holds a figure, we name the make target that printed it on that database.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the decoder's check verdict. It was made as an ECO on the routed database of release 1.0
+(Eyre-DDCE implementation, Functional ECO), and ``make eco-handoff`` writes its views into ``build/eco/handoff/``
+with the same files as below. For the SoC:
+
+- The SIG decoder must drive bit 31 of each field's last data word: 1 when the field failed its check, else
+  0. A decoder that leaves that bit undefined, as release 1.0 allowed, will have fields discarded at
+  random. The Eyre-DDCE interface of release 1.1 (Registers, Where requests meet) comes with the patched
+  sources that ``make eco-source`` writes.
+- ERROR gains DEC_CHECK at bit 4, so software that clears every flag writes 0x1F.
+- Ports, pin shapes, outline, the M8 and M9 straps and the reserved M7 tracks (1,214 of 1,214 free) are
+  those of release 1.0.
+- 124 cells were added and 11 removed, in the base layers, with no released cell moved. Masks from the
+  base layers to M7 change where the new cells and their nets lie.
+- Scan chains 0 (clk_cfg, now 176 flops), 37 and 50 (292) and 40 (294) gained the five new flops at their
+  scan input, so the delivered chain list replaces release 1.0's.
+- Sign-off of the ECO database gave the same slack as release 1.0 within 0.1 ps (setup +75.6 ps at SS,
+  hold +8.8 ps at FF, run 023), the same clock figures (29.3 ps of skew at SS), 88.8 mW and 0.63% of IR
+  drop, and every interface group through the views of both modes within 1.3 ps of the routed design.
+
+The rest of these notes gives the figures of release 1.0, which hold for release 1.1 unless named above.
+
 Delivered views
 ---------------
 
