@@ -67,6 +67,33 @@ lifted and put back keeps its names and places, so the placement check counts no
 first run: setup +75.64 ps at SS, hold +8.83 ps at FF, 67,280 cells as placed, 124 added, 11 removed, 0
 moved or resized, 247 nets routed again, power 88.76 mW, IR drop 0.63%.
 
+The second whole run, ``signoff run signoff/eyre_ddce_eco.toml --record`` on the same build (commit
+e2a57e4 and its ECO targets), passed in 21 min 16 s and wrote the 18 figures of ``eyre_ddce-eco`` to
+``runs/signoff.csv``::
+
+    PASS  frozen       9 of 9 items passed, 415 s
+            note: placement: frozen.except allows 11 changes
+            note: clock_tree: frozen.except allows 5 changes
+    PASS  slack        39 of 39 items passed, 583 s
+    PASS  drc          3 of 3 items passed, 1170 s
+    PASS  ir           2 of 2 items passed, 1236 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 113 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eyre_ddce-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+=========================  ==============  ==============
+sign-off figure            release 1.0     release 1.1
+=========================  ==============  ==============
+setup slack, SS            +75.63 ps       +75.64 ps
+hold slack, FF             +8.83 ps        +8.83 ps
+cells as placed            67,167          67,280
+cell area                  11,268 um2      11,278 um2
+wire length                573,920 um      575,560 um
+power on the workload      88.74 mW        88.76 mW
+timed endpoints            67,008          67,028
+=========================  ==============  ==============
+
 Own checks
 ----------
 

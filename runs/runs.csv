@@ -32,3 +32,5 @@ views-check,f48fb99,6,54,hand-off views against flat timing (PASS after the comp
 release-1.0,f48fb99,6,54,whole sign-off with --release (PASS),75.63,0.00,8.83,0,0,33676,67167,021-release.rst
 release-clean-1,6161a03,6,54,make signoff from a clean checkout (FAIL: view-check-fault crashed),75.63,0.00,8.83,0,0,33676,67167,022-release-clean-checkout.rst
 release-clean-2,cdf77fe,6,54,make signoff with the release bars from a clean checkout (PASS),75.63,0.00,8.83,0,0,33676,67167,022-release-clean-checkout.rst
+eco-1,2146008,6,54,ECO whole sign-off (FAIL: frozen exceptions not yet named; no record),75.64,0.00,8.83,0,0,33799,67280,023-eco-failed-check.rst
+eco-2,e2a57e4,6,54,ECO whole sign-off with --record (PASS),75.64,0.00,8.83,0,0,33799,67280,023-eco-failed-check.rst

@@ -17,3 +17,21 @@ eyre_ddce,setup_slack_ns,0.07563
 eyre_ddce,synth_cells,55769
 eyre_ddce,timed_endpoints,67008
 eyre_ddce,wire_length_um,573919
+eyre_ddce-eco,bench_field_latency_cycles,613
+eyre_ddce-eco,bench_lanes,6
+eyre_ddce-eco,bench_pass_cycles,598
+eyre_ddce-eco,bench_read_latency_cycles,4
+eyre_ddce-eco,cell_area_um2,11278.2
+eyre_ddce-eco,core_area_um2,60382.2
+eyre_ddce-eco,die_area_um2,60382.2
+eyre_ddce-eco,excepted_endpoints,372
+eyre_ddce-eco,exceptions,14
+eyre_ddce-eco,hold_slack_ns,0.008831
+eyre_ddce-eco,lane_cycles_per_pass,3588
+eyre_ddce-eco,max_delays_ns,0.909
+eyre_ddce-eco,period_ns,0.909
+eyre_ddce-eco,power_mw,88.7559
+eyre_ddce-eco,setup_slack_ns,0.07564
+eyre_ddce-eco,synth_cells,55764
+eyre_ddce-eco,timed_endpoints,67028
+eyre_ddce-eco,wire_length_um,575561
