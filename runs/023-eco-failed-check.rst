@@ -68,7 +68,7 @@ first run: setup +75.64 ps at SS, hold +8.83 ps at FF, 67,280 cells as placed, 1
 moved or resized, 247 nets routed again, power 88.76 mW, IR drop 0.63%.
 
 The second whole run, ``signoff run signoff/eyre_ddce_eco.toml --record`` on the same build (commit
-e2a57e4 and its ECO targets), passed in 21 min 16 s and wrote the 18 figures of ``eyre_ddce-eco`` to
+e2a57e4 and its ECO targets), passed in about 21 minutes and wrote the 18 figures of ``eyre_ddce-eco`` to
 ``runs/signoff.csv``::
 
     PASS  frozen       9 of 9 items passed, 415 s

@@ -8,7 +8,7 @@ The layout of release 1.1 (`make eco-layout-picture`, `flow/picture.tcl`): SRAM 
 
 ## Targets and results
 
-Release 1.1 is the ECO database built by `make eco` (the change in `eco/dec_check.patch`, the stages in `eco.mk`), judged by `signoff run signoff/eyre_ddce_eco.toml --record` with **SIGNOFF PASS** (runs/023-eco-failed-check.rst) and by the own checks named in the last column. Release 1.0 is the design of commit f48fb99 built by `make gds`, whose whole sign-off gave SIGNOFF PASS (runs/018-final-signoff.rst, with the release bars runs/021-release.rst), and which a clean checkout rebuilt with the same figures (runs/022-release-clean-checkout.rst). Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Release 1.1 is the ECO database built by `make eco` at commit 197f044 (the change in `eco/dec_check.patch`, the stages in `eco.mk`; later commits change records and documents only), judged by `signoff run signoff/eyre_ddce_eco.toml --record` with **SIGNOFF PASS** (runs/023-eco-failed-check.rst) and by the own checks named in the last column. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 197f044 rebuilt both releases and gave SIGNOFF PASS for each with the release bars and the same figures, and all 21 of its steps passed (runs/024-release-1.1-clean-checkout.rst). Release 1.0 is the design of commit f48fb99 built by `make gds`, whose whole sign-off gave SIGNOFF PASS (runs/018-final-signoff.rst, with the release bars runs/021-release.rst), and which a clean checkout rebuilt with the same figures (runs/022-release-clean-checkout.rst). Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | release 1.1 (ECO) | release 1.0 | source |
 | --- | --- | --- | --- | --- |
@@ -37,7 +37,7 @@ Release 1.1 is the ECO database built by `make eco` (the change in `eco/dec_chec
 
 ## Release 1.1
 
-Release 1.1 changes the decoded-bit stream: bit 31 of a field's last data word carries the SIG decoder's check verdict, and a field that failed its check is discarded with the new flag DEC_CHECK (ERROR bit 4), starts no pass and leaves the estimates, the published field, the noise output and LATENCY as they were. A stored field that failed counts as a pass of its kind for the packet rule, so the next packet starts anew. The change was reviewed before its RTL (doc/design_review.rst, E1 to E8).
+Release 1.1 is commit 197f044, whose `make eco` and `make eco-handoff` build it from release 1.0. It changes the decoded-bit stream: bit 31 of a field's last data word carries the SIG decoder's check verdict, and a field that failed its check is discarded with the new flag DEC_CHECK (ERROR bit 4), starts no pass and leaves the estimates, the published field, the noise output and LATENCY as they were. A stored field that failed counts as a pass of its kind for the packet rule, so the next packet starts anew. The change was reviewed before its RTL (doc/design_review.rst, E1 to E8).
 
 The released RTL, model, testbench, constraints and flow stay as they are, and `make gds` still rebuilds release 1.0. The change stands as one patch, `eco/dec_check.patch`, of the specification, the interface document, the model, the case generator, the RTL and the testbench, which `make eco-source` applies to a copy in `build/eco/src/`. The bench of the changed design replays the case `verdict` in place of `framing`, whose LSIG word sets bit 31 as an unused bit. `make eco` builds the changed cones into the released final database and writes `build/eco/7_eco.{odb,def,v,gds}`, and `make eco-handoff` writes the views of release 1.1 into `build/eco/handoff/` with the same files as release 1.0 below. The ECO is described in doc/implementation.rst (Functional ECO) and what changes for the SoC in doc/integration.rst (Release 1.1).
 
