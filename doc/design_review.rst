@@ -243,7 +243,7 @@ findings changed the flow and its checks, not the RTL.
 Failed SIG check (release 1.1)
 ------------------------------
 
-The change after release 1.0, in which bit 31 of a field's last data word carries the decoder's check verdict and a failed field is discarded with DEC_CHECK, was reviewed before its RTL patch in the same way. The reviewer saw only the change and the specification and interface with the change written in. E8 was found while the model's generator was run against the released cases.
+The change after release 1.0, in which bit 31 of a field's last data word carries the decoder's check verdict and a failed field is discarded with DEC_CHECK, was reviewed in the same way. The reviewer saw only the change and the specification and interface with the change written in. A first RTL draft was written while the review ran, and the RTL patch was completed after the fixes below were in the documents. E8 was found while the model's generator was run against the released cases.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ Release 1.1 is the ECO database built by `make eco` at commit 197f044 (the chang
 
 ## Release 1.1
 
-Release 1.1 is commit 197f044, whose `make eco` and `make eco-handoff` build it from release 1.0. It changes the decoded-bit stream: bit 31 of a field's last data word carries the SIG decoder's check verdict, and a field that failed its check is discarded with the new flag DEC_CHECK (ERROR bit 4), starts no pass and leaves the estimates, the published field, the noise output and LATENCY as they were. A stored field that failed counts as a pass of its kind for the packet rule, so the next packet starts anew. The change was reviewed before its RTL (doc/design_review.rst, E1 to E8).
+Release 1.1 is commit 197f044, whose `make eco` and `make eco-handoff` build it from release 1.0. It changes the decoded-bit stream: bit 31 of a field's last data word carries the SIG decoder's check verdict, and a field that failed its check is discarded with the new flag DEC_CHECK (ERROR bit 4), starts no pass and leaves the estimates, the published field, the noise output and LATENCY as they were. A stored field that failed counts as a pass of its kind for the packet rule, so the next packet starts anew. The change was reviewed on the specification and interface alone (doc/design_review.rst, E1 to E8). A first RTL draft was written while the review ran, and the patch was completed once the documents had the review's fixes, one of which (E4) changed the RTL.
 
 The released RTL, model, testbench, constraints and flow stay as they are, and `make gds` still rebuilds release 1.0. The change stands as one patch, `eco/dec_check.patch`, of the specification, the interface document, the model, the case generator, the RTL and the testbench, which `make eco-source` applies to a copy in `build/eco/src/`. The bench of the changed design replays the case `verdict` in place of `framing`, whose LSIG word sets bit 31 as an unused bit. `make eco` builds the changed cones into the released final database and writes `build/eco/7_eco.{odb,def,v,gds}`, and `make eco-handoff` writes the views of release 1.1 into `build/eco/handoff/` with the same files as release 1.0 below. The ECO is described in doc/implementation.rst (Functional ECO) and what changes for the SoC in doc/integration.rst (Release 1.1).
 
