@@ -199,7 +199,6 @@ $(BUILD)/$(DESIGN).pins: $(BUILD)/1_synth.v
 	$(PORT_LIST) -o $(BUILD)/ports.json $(BUILD)/1_synth.v > $(BUILD)/ports.log 2>&1
 	python3 flow/pin_file.py $(BUILD)/ports.json $@
 
-include eco.mk
 include verify.mk
 
 # HAND-OFF VIEWS

@@ -1,5 +1,5 @@
 # VERIFICATION AND OWN CHECKS
-.PHONY: bench-lanes model-test bench reset-check check-floorplan check-rules slvt-share shift-sim early-global signoff-function ci
+.PHONY: bench-lanes model-test cases bench reset-check check-floorplan check-rules slvt-share shift-sim early-global signoff-function ci
 
 model-test:
 	python3 tests/test_model.py
@@ -27,13 +27,20 @@ shift-sim: $(BUILD)/3_place.odb
 early-global: $(BUILD)/3_place_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place_global.def
 
+# Every committed case must be what the generator writes, and no other case may stand beside them.
+cases:
+	rm -rf build/cases && python3 model/gen_cases.py build/cases > build/cases.log
+	@for file in build/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	@for file in tests/cases/*.hex; do test -f build/cases/$$(basename $$file) || { echo "cases: $$file has no generator"; exit 1; }; done
+	@echo "cases: $$(ls build/cases/*.hex | wc -l) case files as committed"
+
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-function
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS = model-test reset-check signoff-function ci-flow equivalence check-floorplan check-rules early-global \
-	eco-model-test eco-cases eco-signoff-function
+	cases
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -78,8 +85,7 @@ shift-sim-final: $(BUILD)/6_final.odb
 	    --top $(DESIGN) --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
 
 SIGNOFF_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
-	shift-sim-final reset-check handoff abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault \
-	eco eco-whole-signoff eco-checks eco-clock-report eco-handoff eco-model-test eco-cases
+	shift-sim-final reset-check handoff abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
 SIGNOFF_FLAGS ?=
@@ -108,44 +114,3 @@ bench-lanes:
 	    RTL_FILES="$(filter-out rtl/$(DESIGN).sv,$(RTL_FILES)) build/bench-lanes$$lanes/$(DESIGN).sv" \
 	    BUILD_DIR=$(CURDIR)/build/bench-lanes$$lanes/obj sh tb/run_bench.sh || exit 1; \
 	done
-
-# FUNCTIONAL ECO
-# The patched model's tests, the committed cases of the changed design against the patched generator, and
-# sign-off's functional checks, whole sign-off and hand-off views of the ECO.
-.PHONY: eco-model-test eco-cases eco-signoff-function eco-whole-signoff eco-clock-report eco-handoff eco-layout-picture
-
-eco-model-test: eco-source
-	cd $(ECO_SRC) && python3 tests/test_model.py
-
-# Every committed case, the changed design's case verdict among them, must be what the patched generator writes.
-eco-cases: eco-source
-	rm -rf $(ECO)/cases && python3 $(ECO_SRC)/model/gen_cases.py $(ECO)/cases > $(ECO)/cases.log
-	@for file in $(ECO)/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
-	@echo "eco-cases: $$(ls $(ECO)/cases/*.hex | wc -l) case files as committed"
-
-eco-signoff-function: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-eco-function
-
-eco-whole-signoff: $(ECO)/7_eco.gds
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)
-
-eco-clock-report: $(ECO)/7_eco.odb
-	CLOCK_REPORT_DB=$(ECO)/7_eco.odb CLOCK_REPORT_FILE=$(ECO)/clock_report.txt $(LAYOUT) scripts/clock_report.tcl
-
-# The hand-off rules of the release, on a folder that names the ECO's database, netlist and chain list as
-# the release's stages do. Those stand as built, so make is told not to remake them.
-ECO_FINAL = $(ECO)/final
-ECO_HANDOFF = $(ECO)/handoff
-
-eco-handoff: $(ECO)/7_eco.odb
-	@mkdir -p $(ECO_FINAL)
-	ln -sfn ../7_eco.odb $(ECO_FINAL)/6_final.odb
-	ln -sfn ../7_eco.def $(ECO_FINAL)/6_final.def
-	ln -sfn ../7_eco.v $(ECO_FINAL)/6_final.v
-	ln -sfn ../7_1_patch.scan_chains.txt $(ECO_FINAL)/4_cts_tree.scan_chains.txt
-	$(MAKE) --no-print-directory BUILD=$(ECO_FINAL) HANDOFF=$(ECO_HANDOFF) -o $(ECO_FINAL)/6_final.odb \
-	    -o $(ECO_FINAL)/4_cts_tree.odb handoff
-
-eco-layout-picture: $(ECO)/7_eco.odb
-	PICTURE_DEF=$(ECO)/7_eco.def PICTURE_PNG=runs/layout.png $(PICTURE) flow/picture.tcl \
-	    > $(ECO)/layout_picture.log 2>&1 || { tail -20 $(ECO)/layout_picture.log; exit 1; }

@@ -81,7 +81,7 @@ address  name          access  reset      fields
 0x004    WEIGHT_2      RW      0x4000     [15:0] weight at class count 2
 0x008    WEIGHT_4      RW      0x2AAB     [15:0] weight at class count 4
 0x010    STATUS        RO      0          [1:0] published field, [2] pass running, [3] core holds weights
-0x014    ERROR         RW1C    0          [0] HELD_DROPPED, [1] SYMBOL_DROPPED, [2] DEC_FRAMING, [3] DEC_KIND
+0x014    ERROR         RW1C    0          [0] HELD_DROPPED, [1] SYMBOL_DROPPED, [2] DEC_FRAMING, [3] DEC_KIND, [4] DEC_CHECK
 0x018    LATENCY       RO      0          [15:0] field latency of the last pass, [31:16] its issue cycles, in clk_core cycles, each saturating at 0xFFFF
 0x01C    CONFIG        RO      LANES      [3:0] LANES, the number of update lanes
 =======  ============  ======  =========  ========================================================================
@@ -97,6 +97,7 @@ HELD_DROPPED        a first symbol dropped a complete field whose pass had not s
 SYMBOL_DROPPED      a symbol or beat was dropped by the capture rules
 DEC_FRAMING         decoded words were discarded for a malformed header, count or a lost start
 DEC_KIND            a decoded field was discarded because its kind matched no captured field
+DEC_CHECK           a decoded field was discarded because its last data word carried a failed check (bit 31)
 ==================  =========================================================================
 
 Where requests meet
@@ -110,6 +111,28 @@ Read port against the bank switch
 
 Capture against a held field
   A new first symbol while a complete field waits for its bits drops the held field (HELD_DROPPED). A new symbol while the pass runs is dropped (SYMBOL_DROPPED), and the pass goes on.
+
+Failed check against the capture
+  A field whose last data word carries the failed verdict starts no pass, whether its symbols are held or still arriving. Capture keeps them, as for a field whose bits were discarded for framing, and a later valid field of the same kind, from a new header, can still complete them and start the pass. A new first symbol releases them with the flags of the capture rules:
+
+  ======================================================  ==============
+  failed field when the new first symbol starts           flag
+  ======================================================  ==============
+  complete and held                                       HELD_DROPPED
+  first symbol complete, no beat of the second            none
+  first or second symbol still arriving                   SYMBOL_DROPPED
+  ======================================================  ==============
+
+  The verdict word taken in the same cycle as the first beat of a new first symbol at the port belongs to the old field and sets DEC_CHECK, and the new field starts without stored bits. That failed field was not stored, so it does not count for the packet rule. For the packet rule a stored failed field counts as a pass of its kind (specification, Pass), for first beats that reach the port two or more cycles after the verdict word's handshake.
+
+Failed check against a core reset
+  A verdict word offered in the cycle that the core reset arrives is not taken (``dec_ready`` falls in that cycle). No pass starts and DEC_CHECK is not set for it. If the word is offered again after the reset, it is discarded with DEC_FRAMING like every word before the first ``dec_first``. A verdict word taken less than 48 clk_core cycles before the reset arrives may or may not set DEC_CHECK, since events not yet delivered are dropped by the reset.
+
+DEC_CHECK against its clear
+  An event delivered in the cycle of a write of 1 to bit 4 of ERROR leaves DEC_CHECK set, as for every flag. A clear written before the event arrives is not remembered.
+
+Failed check against a configuration reset
+  A configuration reset clears DEC_CHECK with the rest of ERROR. An event that was already in the crossing's holding register can be delivered again after the reset (specification, Structure, Weights and status crossing), so DEC_CHECK may reappear once. The parser and the capture are not affected.
 
 Weight writes against a pass
   A pass uses the weights that the core held at its start. A write whose response came 48 or more clk_core cycles before a pass starts is used by that pass. For a write closer to the start, either the old or the new value is used, never a mix of bytes of one register from two writes.

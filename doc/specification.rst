@@ -89,20 +89,23 @@ Data words per field:
 - SIG, all segments: two words, bits 0..N-1 used.
 - SIG, per segment: two words for each segment 0, 1, 2, 3 in order, one to four segments, so ``dec_last`` is on data word 2, 4, 6 or 8.
 
-Unused bits of a data word are ignored. The decoded bits include the tail bits, and the block does not check them.
+Bit 31 of the last data word carries the decoder's check verdict (L-SIG parity, U-SIG or HE-SIG-A CRC): 1 means that the field failed its check. The last word is always an LSIG word or the second word of a block, so no field format uses that bit for data. In the per-segment mode the one verdict covers every block sent, and the decoder sets it if any block failed. Other bits that the field format does not use are ignored, and every other bit keeps its meaning (bit 31 of the first word of a SIG block is a data bit). The decoded bits include the tail bits, and the block does not check them.
 
 Parser rules, each with the error flag it sets (the ERROR register of the interface document):
 
 - A word with ``dec_first`` is always taken as a header. A field still open at that point is discarded (``DEC_FRAMING``).
 - After a core reset, words are discarded up to the first ``dec_first``. ``DEC_FRAMING`` is set only if a word was discarded.
 - A malformed header, or a ``dec_last`` at a word count that the header does not allow, or more words than it allows, discards the field up to its ``dec_last`` (``DEC_FRAMING``).
-- A header whose kind is not the kind of the field that capture is receiving or holding discards the field (``DEC_KIND``). A field that capture holds in a running pass does not count.
+- A header whose kind is not the kind of the field that capture is receiving or holding discards the field (``DEC_KIND``). A field that capture holds in a running pass does not count. The words of a discarded field are skipped up to its ``dec_last`` without a count or a verdict, so a field discarded for its kind sets ``DEC_KIND`` alone.
 - A valid field replaces any stored bits of its kind. Its bits are complete at its ``dec_last``.
+- A field whose last data word has the verdict bit set is discarded when that word is taken (``DEC_CHECK``). Its bits never become complete, so no pass starts for it, and the estimates, the published field, the noise sums and LATENCY stay as they were. The bits stored from its earlier words are discarded with it.
 - Stored bits, complete or not, are discarded when a first symbol starts (a new field or packet).
+- Capture keeps the symbols of a field whose bits were discarded, as it keeps any field without bits. They are released when the next first symbol starts a field, with the flags that the capture rules give for the state of the field at that moment, or by a core reset.
+- A field that fails its check while its bits are stored counts as a pass of its kind started, for the packet rule of the Pass section only, for first beats that reach the port two or more cycles after the handshake of its verdict word (Structure, Events of one cycle).
 - Blocks of the per-segment mode start at segment 0, so a packet in the upper segments alone is sent with blocks for the lower ones too, or in the all-segments mode.
 - ``dec_ready`` is low while a pass runs, since the pass reads the reference table.
 
-The checks of a header come in this order: a malformed header sets only ``DEC_FRAMING``; a well-formed one is then checked for kind against the field that capture has at that moment (receiving its first symbol, waiting for the second, receiving the second, or held). A header that passes both invalidates the stored bits of its kind at once. A header carrying ``dec_last`` itself has no data words, which is a count error. A data word with no field open is discarded with ``DEC_FRAMING`` at any time, and ``DEC_FRAMING`` is set at the first word beyond the allowed count. When a first symbol starts a field while a decoded field is open, the rest of that decoded field is still parsed and counted but not stored, and ``DEC_KIND`` is not set. A first symbol that is dropped during a pass discards nothing.
+The checks of a header come in this order: a malformed header sets only ``DEC_FRAMING``; a well-formed one is then checked for kind against the field that capture has at that moment (receiving its first symbol, waiting for the second, receiving the second, or held). A header that passes both invalidates the stored bits of its kind at once. A header carrying ``dec_last`` itself has no data words, which is a count error. A data word with no field open is discarded with ``DEC_FRAMING`` at any time, and ``DEC_FRAMING`` is set at the first word beyond the allowed count. The verdict is read only from a ``dec_last`` word that ends an open field at an allowed count: a field discarded for framing sets ``DEC_FRAMING`` alone, and one discarded for its kind ``DEC_KIND`` alone, whatever its bit 31. A failed field that is parsed but not stored, because a first symbol started a field while it was open, still sets ``DEC_CHECK``. When a first symbol starts a field while a decoded field is open, the rest of that decoded field is still parsed and counted but not stored, and ``DEC_KIND`` is not set. A first symbol that is dropped during a pass discards nothing.
 
 Capture
 -------
@@ -151,7 +154,7 @@ Estimates are signed 16-bit I and Q with three fraction bits: the stored value `
 
 A tone without a reference is written as ``H``: copied if its class count is nonzero, else zero. The defaults 0x8000, 0x4000 and 0x2AAB (2 / (n + 2)) give the running mean of all observations of the packet.
 
-Class counts belong to the packet. A ``fft_first`` beat of an L-LTF symbol (code 0), taken or dropped, starts a new packet, and so does a ``fft_first`` beat of any first symbol whose code is not above the code of the field of the last pass started (an L-SIG after an LSIG or SIG pass, a SIG symbol after a SIG pass). At a new packet both counts become zero, at once if no pass runs, otherwise at the end of the running pass in place of its increment. The LTF pass also sets both counts to zero before it runs. So a packet whose L-LTF was lost never weights its observations against the previous packet's estimate. Since every first symbol after a SIG pass starts a new packet, no pass starts above a count of 4: LTF runs at 0, LSIG at 2 (edge tones 0) and SIG at 4 (edge tones 2). The LTF pass's own zeroing of the counts therefore always finds them zero already. After each pass, a class that had a reference on any tone of the field gains 2, held at 4. So after LTF, LSIG and a 52-tone SIG field both counts are 4, and after a 48-tone SIG field the edge count stays 2.
+Class counts belong to the packet. A ``fft_first`` beat of an L-LTF symbol (code 0), taken or dropped, starts a new packet, and so does a ``fft_first`` beat of any first symbol whose code is not above the code of the field of the last pass started (an L-SIG after an LSIG or SIG pass, a SIG symbol after a SIG pass). A stored field that failed its check counts here as a pass of its kind started (Decoded-bit stream), so after a failed L-SIG the next L-SIG starts a new packet too. At a new packet both counts become zero, at once if no pass runs, otherwise at the end of the running pass in place of its increment. The LTF pass also sets both counts to zero before it runs. So a packet whose L-LTF was lost never weights its observations against the previous packet's estimate. Since every first symbol after a SIG pass starts a new packet, no pass starts above a count of 4: LTF runs at 0, LSIG at 2 (edge tones 0) and SIG at 4 (edge tones 2), or at 2 (edge tones 0) after a failed L-SIG of the same packet. The LTF pass's own zeroing of the counts therefore always finds them zero already. After each pass, a class that had a reference on any tone of the field gains 2, held at 4. So after LTF, LSIG and a 52-tone SIG field both counts are 4, and after a 48-tone SIG field the edge count stays 2.
 
 The pass reads the published bank of each chain and writes the updated word to the shadow bank at the same address, for all 224 words. In the cycle that the last word is written, all four chains switch the published bank, and the field kind of the pass becomes the published field (``est_rsp_field``). A core reset publishes nothing (field 0).
 
@@ -163,7 +166,7 @@ For a tone with a reference the residual is ``DI^2 + DQ^2``, which is ``|D|^2 / 
 Latency
 -------
 
-Field latency counts clock cycles from the later of the field's last symbol beat and the handshake of its ``dec_last`` word (the LTF field: its last beat) to the cycle of the bank switch. The LATENCY register reports the last field's value and the issue cycles of its pass, counted by the hardware. The budget at ``LANES`` = 6, the slowest accepted value, is:
+Field latency counts clock cycles from the later of the field's last symbol beat and the handshake of the ``dec_last`` word that completed its bits (the LTF field: its last beat) to the cycle of the bank switch. A failed field's ``dec_last`` is not such a word. The LATENCY register reports the value of the last pass and its issue cycles, counted by the hardware. The budget at ``LANES`` = 6, the slowest accepted value, is:
 
 ====================================  ========
 step                                  cycles
@@ -230,7 +233,7 @@ Pass timing
   A pass counts as running from the cycle in which its start condition is first met through the cycle of its bank switch. In those cycles a new symbol is dropped and ``dec_ready`` is low. A bank read in the cycle of the switch reads the old bank; the published bank and field change at the end of that cycle. A read request taken in or before the start cycle of a pass is answered in exactly 4 cycles.
 
 Events of one cycle
-  When a first symbol starts a field in the same cycle that a header is taken, the header counts as open before the start, so its field is parsed but not stored, and ``DEC_KIND`` is not set (``DEC_FRAMING`` still is for a malformed header or a count error). A first symbol in the start cycle of a pass already counts that pass as the last pass started.
+  When a first symbol starts a field in the same cycle that a header is taken, the header counts as open before the start, so its field is parsed but not stored, and ``DEC_KIND`` is not set (``DEC_FRAMING`` still is for a malformed header or a count error). A first symbol in the start cycle of a pass already counts that pass as the last pass started. A failed stored field counts as the last pass started for a first symbol whose first beat reaches the port two or more cycles after the handshake of the verdict word. A first beat at the port one cycle after that handshake is still judged against the pass before it.
 
 Port timing
   Both the FFT input and the decoded-word input pass through one port register before any rule acts, so the rules above act one cycle after the port cycle. At the ports a pass starting in cycle ``S`` and switching banks in cycle ``P`` drops new symbols whose beats arrive in cycles ``S - 1`` to ``P - 1``, and holds ``dec_ready`` low in cycles ``S`` to ``P``.

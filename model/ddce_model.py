@@ -21,6 +21,7 @@ HELD_DROPPED = 1
 SYMBOL_DROPPED = 2
 DEC_FRAMING = 4
 DEC_KIND = 8
+DEC_CHECK = 16
 
 DEFAULT_WEIGHTS = (0x8000, 0x4000, 0x2AAB)
 COUNT_LIMIT = 4
@@ -481,6 +482,14 @@ class Model:
             self.parser = "idle"
             if count not in allowed:
                 self.raise_event(DEC_FRAMING)
+            elif check_failed(data):
+                self.raise_event(DEC_CHECK)
+
+                # A stored failed field stands for a pass of its kind in the packet rule only. The
+                # model has no port timing, so it counts for every first beat given after this word,
+                # while the block counts it from the second cycle after the word's handshake.
+                if self.open_kept:
+                    self.last_pass_kind = self.open_header & 3
             elif self.open_kept:
                 self.bits = (self.open_header & 3, self.open_header, list(self.open_words), stamp)
 
@@ -606,6 +615,10 @@ def header_malformed(data):
     if kind == KIND_LSIG:
         return bool(data >> 2 & 0xF)
     return kind != KIND_SIG
+
+
+def check_failed(last_word):
+    return bool(last_word >> 31 & 1)
 
 
 def allowed_word_counts(header):

@@ -5,8 +5,10 @@
 #   NAME_beats.hex     128 bits: [127:120] step, [119:116] fft_first, [115:112] fft_last,
 #                      [111:108] fft_symbol, [107:96] fft_tone, [95:0] fft_data
 #   NAME_words.hex     48 bits: [47:40] step, [39:36] dec_first, [35:32] dec_last, [31:0] dec_data
-#   NAME_steps.hex     8 bits, one line per step: [7:4] field kind of the pass that runs at the
-#                      end of the step (0 for none), [3:0] ERROR flags expected after the step
+#   NAME_steps.hex     9 bits, one line per step: [8] DEC_CHECK (ERROR bit 4) expected after the
+#                      step, [7:4] field kind of the pass that runs at the end of the step (0 for
+#                      none), [3:0] the other ERROR flags expected after the step. A line has at
+#                      least two digits, so it has three only where DEC_CHECK is expected.
 #   NAME_estimates.hex 128 bits, 896 per pass, entry 896 * p + t: est_rsp_data of tone t
 #                      after pass p, while est_rsp_field reads the kind of pass p
 #   NAME_noise.hex     32 bits, 64 per pass, entry 64 * p + i: noise_power of the i-th sum
@@ -16,7 +18,9 @@
 # core reset with the default weights: every beat of the step in file order, then every word of
 # the step, then, if the step has a pass, wait for its 64 noise sums before the next step. A step
 # may have no beats or no words. The model was run the same way, so a pass starts only after the
-# last input of its step.
+# last input of its step. The model counts a failed field in the packet rule from the next input,
+# the block only from the second cycle after the verdict word, so the bench must leave at least two
+# cycles between the last word of a step and the first beat of the next.
 
 import pathlib
 import sys
@@ -74,7 +78,8 @@ class Case:
             if model.pass_ready():
                 kind = model.start_pass().kind
                 model.end_pass()
-            step_lines.append(kind << 4 | model.flags)
+            check = model.flags & ddce.DEC_CHECK
+            step_lines.append(check << 4 | kind << 4 | model.flags & ~check)
         return model, step_lines
 
     def write(self, folder):
@@ -235,23 +240,33 @@ def fullscale(seed=7):
     return case
 
 
-def framing(seed=11):
-    rng = np.random.default_rng(seed)
+def verdict(seed=11):
+    # Framing faults and failed checks in one sequence. The unused bits of the dirty L-SIG word
+    # leave bit 31 clear, since there it is the check verdict.
+    case = Case("verdict", seed)
+    lsig_unused = 0x25 << 24
+    rng = np.random.default_rng(case.seed)
     channel = random_channel(rng)
     lsig_words = bits_to_words(lsig_bits(300), 1)
-    lsig_words_dirty = [lsig_words[0] | 0xA5 << 24]
+    lsig_words_dirty = [lsig_words[0] | lsig_unused]
     sig_header = ddce.header_word(ddce.KIND_SIG, 0, 0, 1, 1)
     sig_words = bits_to_words(sig_block(rng, 52), 2)
+    # Bit 31 of a block's first word is a data bit, not a verdict
+    sig_words[0] |= 1 << 31
     sig_words_dirty = [sig_words[0], sig_words[1] | 0x5A3 << 20]
     ltf, lsig, sig = field_tables(lsig_words, sig_header, sig_words)
+
+    # Failed fields carry other bits than the good ones: a LENGTH bit error for L-SIG, a second
+    # block for SIG.
+    verdict_bit = 1 << 31
+    lsig_failed = [lsig_words[0] ^ 1 << 5 | verdict_bit]
+    sig_failed = sig_words + [sig_words[0] ^ 1, sig_words[1] | verdict_bit]
 
     # One subchannel in segment 0 and one in segment 1, which has no SIG block.
     tones = [t for t in ALL_TONES if ddce.subchannel(t) in (1, 5)]
 
-    def samples(table, slot):
+    def samples(table, slot, channel=channel):
         return receive(rng, channel, transmitted(table, slot), 450, 20)
-
-    case = Case("framing", seed)
 
     # Lost start after reset
     step = case.step()
@@ -272,6 +287,7 @@ def framing(seed=11):
     case.symbol(step, 3, samples(lsig, 1), tones)
     case.field_words(step, sig_header, sig_words)
     case.field_words(step, ddce.header_word(ddce.KIND_LSIG, 1), lsig_words)
+    case.field_words(step, ddce.KIND_LSIG, lsig_failed)
     case.field_words(step, ddce.KIND_LSIG, lsig_words_dirty)
 
     # SIG with a tone above 895 and a repeated tone, a short count, then one segment
@@ -281,6 +297,7 @@ def framing(seed=11):
     case.symbol(step, 4, first, tones, extra=[(56, 1000, first[111])])
     case.symbol(step, 5, second, tones, extra=[(69, 292, [(-5, 9)] * ddce.CHAINS)])
     case.field_words(step, sig_header, sig_words + [0], last_word=3)
+    case.field_words(step, sig_header, sig_failed)
     case.field_words(step, sig_header, sig_words_dirty)
 
     # Next packet loses its L-LTF end marker, so its LSIG pass runs at count 0
@@ -290,13 +307,42 @@ def framing(seed=11):
     case.symbol(step, 2, samples(lsig, 0), tones)
     case.symbol(step, 3, samples(lsig, 1), tones)
     case.field_words(step, ddce.KIND_LSIG, lsig_words)
+
+    # A packet whose L-SIG fails
+    step = case.step()
+    case.symbol(step, 0, samples(ltf, 0), tones)
+    case.symbol(step, 1, samples(ltf, 1), tones)
+
+    step = case.step()
+    case.symbol(step, 2, samples(lsig, 0), tones)
+    case.symbol(step, 3, samples(lsig, 1), tones)
+    case.field_words(step, ddce.KIND_LSIG, lsig_failed)
+
+    # Next packet from another channel without its L-LTF: the failed L-SIG makes its L-SIG start
+    # the packet, so the LSIG pass runs at count 0. Its SIG fails too.
+    other = random_channel(rng)
+    step = case.step()
+    case.symbol(step, 2, samples(lsig, 0, other), tones)
+    case.symbol(step, 3, samples(lsig, 1, other), tones)
+    case.field_words(step, ddce.KIND_LSIG, lsig_words)
+
+    step = case.step()
+    case.symbol(step, 4, samples(sig, 0, other), tones)
+    case.symbol(step, 5, samples(sig, 1, other), tones)
+    case.field_words(step, sig_header, sig_failed)
+
+    # A SIG field alone then starts a packet too
+    step = case.step()
+    case.symbol(step, 4, samples(sig, 0, other), tones)
+    case.symbol(step, 5, samples(sig, 1, other), tones)
+    case.field_words(step, sig_header, sig_words)
     return case
 
 
 def main():
     folder = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
     folder.mkdir(parents=True, exist_ok=True)
-    for build in (packet320, fullscale, framing):
+    for build in (packet320, fullscale, verdict):
         case = build()
         model, step_lines = case.write(folder)
         print(case.name, "steps", " ".join(f"{line:02X}" for line in step_lines),

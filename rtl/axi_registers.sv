@@ -113,7 +113,7 @@ module axi_registers
   logic [ERRORS-1:0] delivered;
 
   assign written_clear = (write_handshake & write_aligned & (write_word == WORD_ERROR) & axi_wstrb[0]) ? axi_wdata[ERRORS-1:0] : '0;
-  assign delivered     = status_load ? status_data[4 +: ERRORS] : '0;
+  assign delivered     = status_load ? {status_data[STATUS_DEC_CHECK], status_data[4 +: ERRORS-1]} : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

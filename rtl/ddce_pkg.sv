@@ -27,11 +27,12 @@ package ddce_pkg;
   localparam int SEGMENT_WORDS   = BANK_WORDS / SEGMENTS;   // 56 bank words per 80 MHz segment
 
   // ERROR FLAGS
-  localparam int ERRORS                = 4;
+  localparam int ERRORS                = 5;
   localparam int ERROR_HELD_DROPPED    = 0;
   localparam int ERROR_SYMBOL_DROPPED  = 1;
   localparam int ERROR_DEC_FRAMING     = 2;
   localparam int ERROR_DEC_KIND        = 3;
+  localparam int ERROR_DEC_CHECK       = 4;
 
   // DEFAULT WEIGHTS
   localparam logic [15:0] WEIGHT_0_DEFAULT = 16'h8000;
@@ -39,8 +40,10 @@ package ddce_pkg;
   localparam logic [15:0] WEIGHT_4_DEFAULT = 16'h2AAB;
 
   // STATUS COPY
-  // Layout of the core state carried to the register side.
-  localparam int STATUS_BITS = 40;   // field 2, running 1, weights valid 1, errors 4, latency 16, issue cycles 16
+  // Layout of the core state carried to the register side. DEC_CHECK was
+  // added above the released layout, so the other bits keep their places.
+  localparam int STATUS_BITS = 41;   // field 2, running 1, weights valid 1, errors 4, latency 16, issue cycles 16, DEC_CHECK 1
+  localparam int STATUS_DEC_CHECK = 40;
 
   // TONE POSITIONS
   // Position p of a subchannel is subcarrier p - 28 below the centre and

@@ -139,8 +139,10 @@ module eyre_ddce
   logic [1:0]            bits_kind;
   logic                  sig_tones52;
   logic                  bits_last;
+  logic                  bits_failed;
   logic                  dec_framing;
   logic                  dec_kind;
+  logic                  dec_check;
 
   reference_regenerator u_reference (
     .clk           (clk_core),
@@ -165,8 +167,10 @@ module eyre_ddce
     .bits_kind     (bits_kind),
     .sig_tones52   (sig_tones52),
     .bits_last     (bits_last),
+    .bits_failed   (bits_failed),
     .dec_framing   (dec_framing),
-    .dec_kind      (dec_kind)
+    .dec_kind      (dec_kind),
+    .dec_check     (dec_check)
   );
 
   // SEQUENCER
@@ -205,10 +209,12 @@ module eyre_ddce
     .first_kind      (first_kind),
     .field_closed    (field_closed),
     .bits_last       (bits_last),
+    .bits_failed     (bits_failed),
     .held_dropped    (held_dropped),
     .symbol_dropped  (symbol_dropped),
     .dec_framing     (dec_framing),
     .dec_kind        (dec_kind),
+    .dec_check       (dec_check),
     .pass_start      (pass_start),
     .pass_kind       (pass_kind),
     .weight_inner    (weight_inner),
@@ -380,7 +386,7 @@ module eyre_ddce
   logic                    status_load;
   logic [STATUS_BITS-1:0]  status_data;
 
-  assign core_status = {issue_cycles, latency, errors, weights_valid, pass_active, published_field};
+  assign core_status = {errors[ERROR_DEC_CHECK], issue_cycles, latency, errors[ERROR_DEC_CHECK-1:0], weights_valid, pass_active, published_field};
 
   config_crossing u_crossing (
     .clk_core      (clk_core),

@@ -28,10 +28,12 @@ module field_sequencer
   input  logic [1:0]            first_kind,
   input  logic                  field_closed,
   input  logic                  bits_last,
+  input  logic                  bits_failed,
   input  logic                  held_dropped,
   input  logic                  symbol_dropped,
   input  logic                  dec_framing,
   input  logic                  dec_kind,
+  input  logic                  dec_check,
 
   // Pass control
   output logic                  pass_start,
@@ -77,8 +79,12 @@ module field_sequencer
       last_kind      <= FIELD_NONE;
       packet_pending <= 1'b0;
     end else begin
+      // A stored field that failed its check counts as a pass of its kind
+      // here, so a packet that lost its L-LTF after it still starts anew.
       if (pass_start) begin
         last_kind <= held_kind;
+      end else if (bits_failed) begin
+        last_kind <= bits_kind;
       end
       if (pass_done) begin
         packet_pending <= 1'b0;
@@ -209,6 +215,7 @@ module field_sequencer
     error_events[ERROR_SYMBOL_DROPPED] = symbol_dropped;
     error_events[ERROR_DEC_FRAMING]    = dec_framing;
     error_events[ERROR_DEC_KIND]       = dec_kind;
+    error_events[ERROR_DEC_CHECK]      = dec_check;
   end
 
   always_ff @(posedge clk) begin

@@ -32,8 +32,10 @@ module reference_regenerator
   output logic [1:0]            bits_kind,
   output logic                  sig_tones52,
   output logic                  bits_last,
+  output logic                  bits_failed,
   output logic                  dec_framing,
-  output logic                  dec_kind
+  output logic                  dec_kind,
+  output logic                  dec_check
 );
 
   // INPUT REGISTER
@@ -98,9 +100,13 @@ module reference_regenerator
   logic       write_word;
   logic [3:0] count_next;
   logic       count_allowed;
+  logic       field_ends;
+  logic       check_failed;
   logic       field_valid;
   logic       framing_event;
   logic       kind_event;
+  logic       check_event;
+  logic       stored_failed;
   logic       word_index;
   logic [1:0] word_segment;
   logic       segment_done;
@@ -126,7 +132,11 @@ module reference_regenerator
   assign write_word    = count_word & kept_now;
   assign count_next    = word_count + 4'd1;
   assign count_allowed = (header_kind == FIELD_LSIG) | (header_per_segment ? ~count_next[0] : (count_next == 4'd2));
-  assign field_valid   = write_word & word_last & count_allowed;
+  assign field_ends    = count_word & word_last & count_allowed;
+  assign check_failed  = word_data[31];   // decoder's verdict on the last word
+  assign field_valid   = field_ends & kept_now & ~check_failed;
+  assign check_event   = field_ends & check_failed;
+  assign stored_failed = field_ends & kept_now & check_failed;
   assign word_index    = word_count[0];
   assign word_segment  = header_per_segment ? word_count[2:1] : 2'd0;
   assign segment_done  = (header_kind == FIELD_LSIG) | word_index;
@@ -174,13 +184,17 @@ module reference_regenerator
       word_count  <= '0;
       dec_framing <= 1'b0;
       dec_kind    <= 1'b0;
+      dec_check   <= 1'b0;
       bits_last   <= 1'b0;
+      bits_failed <= 1'b0;
     end else begin
       state       <= state_next;
       kept        <= (accept_header & ~first_symbol) | kept_now;
       dec_framing <= framing_event;
       dec_kind    <= kind_event;
+      dec_check   <= check_event;
       bits_last   <= field_valid;
+      bits_failed <= stored_failed;
       if (accept_header) begin
         word_count <= '0;
       end else if (count_word) begin

@@ -28,6 +28,11 @@ package ddce_tb_pkg;
   localparam int ERR_SYMBOL_DROPPED = 2;
   localparam int ERR_DEC_FRAMING = 4;
   localparam int ERR_DEC_KIND = 8;
+  localparam int ERR_DEC_CHECK = 16;
+  localparam int ERR_ALL = 31;
+
+  // Bit 31 of a field's last data word: the decoder's check failed
+  localparam logic [31:0] CHECK_FAILED = 32'h8000_0000;
 
   // REGISTERS
   localparam logic [11:0] ADDR_WEIGHT_0 = 12'h000;

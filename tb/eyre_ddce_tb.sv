@@ -212,6 +212,9 @@ module eyre_ddce_tb;
   bit     orphan_reported;
   bit     open_unstored;
   int     last_pass_code;
+  bit     failed_pending;
+  int     failed_code;
+  longint failed_cycle;
   bit     new_packet_pending;
   bit     pass_inner_seen;
   bit     pass_edge_seen;
@@ -444,6 +447,9 @@ module eyre_ddce_tb;
     orphan_reported = 0;
     open_unstored = 0;
     last_pass_code = -1;
+    failed_pending = 0;
+    failed_code = 0;
+    failed_cycle = 0;
     new_packet_pending = 0;
     pass_inner_seen = 0;
     pass_edge_seen = 0;
@@ -859,7 +865,14 @@ module eyre_ddce_tb;
         end else if (held_word_last) begin
           decoder_state = DEC_IDLE;
           if (!count_allowed(open_header, open_count)) model_flags |= ERR_DEC_FRAMING;
-          else if (!open_unstored) begin
+          else if (held_word_data[31]) begin
+            model_flags |= ERR_DEC_CHECK;
+            if (!open_unstored && !starting) begin
+              failed_pending = 1;
+              failed_code = 2 * (open_header[1:0] - 1);
+              failed_cycle = now + 2;
+            end
+          end else if (!open_unstored) begin
             kind = open_header[1:0];
             stored_header[kind - FIELD_LSIG] = open_header;
             stored_words[kind - FIELD_LSIG] = open_words;
@@ -1051,6 +1064,13 @@ module eyre_ddce_tb;
     // Inputs of the last cycle, from the port register
     starting = held_beat && held_first && held_symbol < 6 && held_symbol % 2 == 0 && !pass_running;
     if (held_word) decoder_word(now, starting);
+
+    // A stored field that failed its check counts as the last pass started for first beats that
+    // reach the port two or more cycles after its verdict word
+    if (failed_pending && now >= failed_cycle) begin
+      last_pass_code = failed_code;
+      failed_pending = 0;
+    end
     if (held_beat) capture_beat(now);
 
     // Pass start. After a core reset the core waits 16 cycles and then fetches the weights, which
@@ -1317,7 +1337,7 @@ module eyre_ddce_tb;
         weight_register[index] = value;
         record_weight(index, value);
       end
-      ADDR_ERROR: if (strobe[0]) model_flags &= ~int'(data[3:0]);
+      ADDR_ERROR: if (strobe[0]) model_flags &= ~int'(data[4:0]);
       default: ;
     endcase
   endtask
@@ -1388,7 +1408,7 @@ module eyre_ddce_tb;
   endtask
 
   task automatic clear_flags();
-    axi_write(ADDR_ERROR, 32'hF, 4'b0001);
+    axi_write(ADDR_ERROR, ERR_ALL, 4'b0001);
     expect_flags(0, "after clearing ERROR");
   endtask
 
@@ -1571,10 +1591,12 @@ module eyre_ddce_tb;
     return 2;
   endfunction
 
-  // Random words for a field. Unused bits stay random, since the design must ignore them.
+  // Random words for a field. Unused bits stay random, since the design must ignore them. Bit 31
+  // of the odd words is cleared, since it is the check verdict wherever such a word ends a field.
   task automatic random_words(output int words [8], input int count);
     for (int i = 0; i < 8; i++) words[i] = (i < count) ? int'($urandom()) : 0;
     for (int i = 0; i < count; i++) if (words[i] == 0) words[i] = 1;
+    for (int i = 1; i < count; i += 2) words[i][31] = 1'b0;
   endtask
 
   // TONE SETS
@@ -2084,6 +2106,9 @@ module eyre_ddce_tb;
 
     // A core reset at every edge of a crossing round
     crossing_sweep(0);
+
+    // Verdict words at a core reset
+    verdict_at_core_reset();
   endtask
 
   task automatic test_reset_cfg();
@@ -2166,6 +2191,9 @@ module eyre_ddce_tb;
 
     // A configuration reset at every edge of a crossing round
     crossing_sweep(1);
+
+    // DEC_CHECK and the parser across configuration resets
+    verdict_at_cfg_reset();
   endtask
 
   // Two STATUS reads with their address handshakes at the second and the fourth edge after
@@ -2551,7 +2579,11 @@ module eyre_ddce_tb;
     push_word(32'h0000_0003, 0, 0);
     push_word(32'h0000_0002, 0, 1);
     wait_dec_idle();
-    expect_flags(ERR_DEC_FRAMING, "end of framing");
+    expect_flags(ERR_DEC_FRAMING, "data words with no field open");
+    clear_flags();
+
+    // Fields that fail their check
+    failed_checks_framing();
   endtask
 
   task automatic test_drops();
@@ -2829,6 +2861,10 @@ module eyre_ddce_tb;
     wait_reads_done();
     if (count_inner != 2 || count_edge != 0) fail("drops: bench model counts after the L-LTF at the bank switch");
     expect_flags(ERR_SYMBOL_DROPPED, "L-LTF first symbols at the bank switch");
+    clear_flags();
+
+    // Failed checks against the capture
+    failed_checks_capture();
   endtask
 
   // L-LTF symbols of two beats, an edge and an inner tone: some first symbols in a row, then
@@ -3110,6 +3146,8 @@ module eyre_ddce_tb;
     send_symbol(2, all);
     send_symbol(3, all);
     wait_fft_idle();
+    push_field_words(lsig_header(), '{CHECK_FAILED, 0, 0, 0, 0, 0, 0, 0}, 1);
+    wait_dec_idle();
     set_field(FIELD_LTF, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
     expect_pass();
     send_symbol(0, all);
@@ -3118,18 +3156,584 @@ module eyre_ddce_tb;
     wait_pass();
     read_all();
     wait_reads_done();
-    expect_flags(32'hF, "every error flag");
+    expect_flags(32'h1F, "every error flag");
     axi_write(ADDR_ERROR, 32'h2, 4'b0001);
-    expect_flags(32'hD, "SYMBOL_DROPPED cleared");
-    axi_write(ADDR_ERROR, 32'h5, 4'b0010);
-    expect_flags(32'hD, "ERROR with byte 1 strobe");
+    expect_flags(32'h1D, "SYMBOL_DROPPED cleared");
+    axi_write(ADDR_ERROR, 32'h15, 4'b0010);
+    expect_flags(32'h1D, "ERROR with byte 1 strobe");
     axi_write(ADDR_ERROR, 32'h9, 4'b0001);
-    expect_flags(32'h4, "HELD_DROPPED and DEC_KIND cleared");
-    axi_write(ADDR_ERROR, 32'hFFFF_FFF0, 4'b1111);
-    expect_flags(32'h4, "ERROR after writing zeros");
+    expect_flags(32'h14, "HELD_DROPPED and DEC_KIND cleared");
+    axi_write(ADDR_ERROR, 32'hFFFF_FFE0, 4'b1111);
+    expect_flags(32'h14, "ERROR after writing zeros");
+    axi_write(ADDR_ERROR, 32'h10, 4'b0001);
+    expect_flags(32'h4, "DEC_CHECK cleared");
     clear_flags();
     expect_latency_register("LATENCY after a pass");
     expect_status("STATUS after a pass");
+
+    // DEC_CHECK set in the cycle of its clear
+    clear_sweep();
+  endtask
+
+  // FAILED CHECKS
+  bit no_pass_watch;
+
+  initial no_pass_watch = 0;
+
+  task automatic poll_idle_status(input string what);
+    while (no_pass_watch) begin
+      logic [31:0] data;
+      axi_read(ADDR_STATUS, data);
+      if (data != {28'd0, 1'b1, 1'b0, published_field[1:0]})
+        fail($sformatf("%s: STATUS read 0x%0h where no pass may run, expected field %0d, idle, weights held", what,
+                       data, published_field));
+    end
+  endtask
+
+  // For longer than a pass takes, STATUS shows none running and the same field, and no noise is
+  // streamed
+  task automatic expect_no_pass(input string what);
+    int switches;
+    switches = switch_count;
+    wait_dec_idle();
+    no_pass_watch = 1;
+    fork
+      poll_idle_status(what);
+      begin
+        repeat (pass_issue_cycles + 200) begin
+          @(negedge clk_core);
+          if (noise_valid) fail($sformatf("%s: noise_valid where no pass may run", what));
+        end
+        no_pass_watch = 0;
+      end
+    join
+    if (switch_count != switches) fail($sformatf("%s: a pass switched the banks", what));
+  endtask
+
+  task automatic read_sample();
+    for (int t = 0; t < TONES; t += 7) request_queue.push_back(t);
+    request_queue.push_back(TONES - 1);
+    wait_reads_done();
+  endtask
+
+  // A field whose last data word carries the failed verdict, while its symbols are held. The
+  // estimates, field and LATENCY stay, DEC_CHECK is set alone, and only a write of 1 to bit 4
+  // clears it.
+  task automatic failed_field(input int header, input int words [8], input int count, input string what);
+    logic [31:0] latency;
+    core_wait(120);
+    axi_read(ADDR_LATENCY, latency);
+    push_field_words(header, words, count);
+    expect_no_pass(what);
+    read_sample();
+    expect_register(ADDR_LATENCY, latency, {what, ", LATENCY"});
+    expect_latency_register(what);
+    expect_flags(ERR_DEC_CHECK, what);
+    axi_write(ADDR_ERROR, ~ERR_DEC_CHECK, 4'b1111);
+    expect_flags(ERR_DEC_CHECK, {what, ", other ERROR bits written"});
+    axi_write(ADDR_ERROR, ERR_DEC_CHECK, 4'b0010);
+    expect_flags(ERR_DEC_CHECK, {what, ", ERROR with byte 1 strobe"});
+    axi_write(ADDR_ERROR, ERR_DEC_CHECK, 4'b0001);
+    expect_flags(0, {what, ", DEC_CHECK cleared"});
+  endtask
+
+  task automatic failed_checks_framing();
+    int all [$];
+    int half [$];
+    int words [8];
+    int failed [8];
+    int lsig_words [8];
+    tones_range(all, 0, 895);
+    tones_range(half, 0, 447);
+    for (int i = 0; i < 8; i++) lsig_words[i] = 0;
+    new_channel(630.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+
+    // LSIG with a failed parity
+    lsig_words[0] = 32'h0000_2B7C;
+    send_lsig(all, lsig_words[0], 0, 0);
+    wait_fft_idle();
+    failed_field(lsig_header(), '{CHECK_FAILED | 32'h0000_D483, 0, 0, 0, 0, 0, 0, 0}, 1, "LSIG with a failed parity");
+
+    // Framing errors win over bit 31
+    push_word(lsig_header(), 1, 0);
+    push_word(lsig_words[0], 0, 0);
+    push_word(CHECK_FAILED | lsig_words[0], 0, 1);
+    push_word(32'h0000_0006, 1, 0);
+    push_word(CHECK_FAILED | lsig_words[0], 0, 1);
+    push_word(CHECK_FAILED | lsig_header(), 1, 0);
+    push_word(CHECK_FAILED | lsig_words[0], 0, 1);
+    push_word(CHECK_FAILED | lsig_header(), 1, 1);
+    push_word(CHECK_FAILED | lsig_words[0], 0, 1);
+    expect_no_pass("LSIG framing errors with bit 31 set");
+    expect_flags(ERR_DEC_FRAMING, "LSIG framing errors with bit 31 set");
+    clear_flags();
+
+    // A field discarded for its kind sets DEC_KIND alone, whatever its count and bit 31
+    push_word(sig_header(0, 0, 1, 0), 1, 0);
+    push_word(32'h0000_1234, 0, 0);
+    push_word(CHECK_FAILED | 32'h0000_0567, 0, 1);
+    push_word(sig_header(0, 0, 1, 0), 1, 0);
+    for (int i = 0; i < 3; i++) push_word(CHECK_FAILED | i, 0, i == 2);
+    expect_no_pass("SIG fields with bit 31 set while LSIG is held");
+    expect_flags(ERR_DEC_KIND, "SIG fields with bit 31 set while LSIG is held");
+    clear_flags();
+
+    // The held field completes with its parity met, its latency counted from that field
+    expect_pass();
+    push_field_words(lsig_header(), lsig_words, 1);
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(0, "LSIG after its failed field");
+    expect_latency_register("LSIG after its failed field");
+
+    // U-SIG over all segments with a failed CRC, then bit 31 set in the first word only
+    random_words(words, 2);
+    words[0][31] = 1'b1;
+    set_field(FIELD_SIG, sig_header(0, 1, 1, 0), words);
+    send_symbol(4, all);
+    send_symbol(5, all);
+    wait_fft_idle();
+    random_words(failed, 2);
+    failed[1][31] = 1'b1;
+    failed_field(sig_header(0, 1, 1, 0), failed, 2, "SIG over all segments with a failed CRC");
+    push_word(sig_header(0, 1, 1, 0), 1, 0);
+    push_word(words[0], 0, 0);
+    push_word(words[1], 0, 0);
+    push_word(CHECK_FAILED | words[1], 0, 1);
+    push_word(sig_header(0, 1, 1, 0), 1, 0);
+    push_word(CHECK_FAILED | words[1], 0, 1);
+    expect_no_pass("SIG count errors with bit 31 set");
+    expect_flags(ERR_DEC_FRAMING, "SIG count errors with bit 31 set");
+    clear_flags();
+    expect_pass();
+    push_field_words(sig_header(0, 1, 1, 0), words, 2);
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(0, "SIG with bit 31 set in its first word");
+
+    // 160 MHz U-SIG per segment with a failed CRC, then bit 31 set in every word but the last
+    new_channel(610.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+    random_words(words, 4);
+    for (int i = 0; i < 3; i++) words[i][31] = 1'b1;
+    set_field(FIELD_SIG, sig_header(1, 0, 1, 1), words);
+    send_symbol(4, half);
+    send_symbol(5, half);
+    wait_fft_idle();
+    random_words(failed, 4);
+    failed[3][31] = 1'b1;
+    failed_field(sig_header(1, 0, 1, 1), failed, 4, "SIG per segment with a failed CRC");
+    for (int i = 2; i < 8; i++) failed[i] = 0;
+    failed[1][31] = 1'b1;
+    failed_field(sig_header(1, 0, 1, 1), failed, 2, "SIG of one segment with a failed CRC");
+    push_word(sig_header(1, 0, 1, 1), 1, 0);
+    for (int i = 0; i < 3; i++) push_word((i == 2) ? (CHECK_FAILED | words[2]) : words[i], 0, i == 2);
+    push_word(sig_header(1, 0, 1, 1), 1, 0);
+    for (int i = 0; i < 9; i++) push_word((i == 8) ? (CHECK_FAILED | words[1]) : words[i % 4], 0, i == 8);
+    expect_no_pass("SIG per segment count errors with bit 31 set");
+    expect_flags(ERR_DEC_FRAMING, "SIG per segment count errors with bit 31 set");
+    clear_flags();
+    expect_pass();
+    push_field_words(sig_header(1, 0, 1, 1), words, 4);
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(0, "SIG per segment with bit 31 set in its first three words");
+
+    // A failed field left open when a new packet drops its symbols still sets DEC_CHECK
+    random_words(words, 2);
+    set_field(FIELD_SIG, sig_header(0, 0, 1, 0), words);
+    send_symbol(4, all);
+    send_symbol(5, all);
+    wait_fft_idle();
+    push_word(sig_header(0, 0, 1, 0), 1, 0);
+    push_word(words[0], 0, 0);
+    wait_dec_idle();
+    new_channel(590.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    core_wait(100);
+    push_word(CHECK_FAILED | words[1], 0, 1);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(ERR_HELD_DROPPED | ERR_DEC_CHECK, "failed field open when a packet started");
+    clear_flags();
+
+    // The verdict word taken with the first beat of a new L-SIG belongs to the held field, and
+    // the new field starts without bits
+    lsig_words[0] = 32'h0000_4C1D;
+    send_lsig(all, lsig_words[0], 0, 0);
+    wait_fft_idle();
+    push_word(lsig_header(), 1, 0);
+    wait_dec_idle();
+    @(negedge clk_core);
+    #(core_low_ns / 8.0);
+    push_word(CHECK_FAILED | lsig_words[0], 0, 1);
+    send_symbol(2, all);
+    @(negedge clk_core);
+    #(core_low_ns * 0.75);
+    if (!dec_taken || !fft_valid || !fft_first)
+      fail("framing: the verdict word and the first beat of L-SIG were not taken in one cycle");
+    wait_fft_idle();
+    send_symbol(3, all);
+    wait_fft_idle();
+    expect_no_pass("L-SIG started with the verdict word of the held field");
+    expect_flags(ERR_HELD_DROPPED | ERR_DEC_CHECK, "verdict word in the cycle of a first symbol");
+    clear_flags();
+    expect_pass();
+    push_field_words(lsig_header(), lsig_words, 1);
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(0, "L-SIG started with the verdict word, then its own bits");
+  endtask
+
+  task automatic failed_checks_capture();
+    int all [$];
+    int words [8];
+    int failed [8];
+    int lsig_words [8];
+    tones_range(all, 0, 895);
+    for (int i = 0; i < 8; i++) lsig_words[i] = 0;
+
+    // A held field whose bits failed is dropped by the next first symbol, and as a SIG pass
+    // started it makes that L-SIG a new packet
+    new_channel(600.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+    random_words(words, 2);
+    set_field(FIELD_SIG, sig_header(0, 0, 1, 0), words);
+    send_symbol(4, all);
+    send_symbol(5, all);
+    wait_fft_idle();
+    failed = words;
+    failed[1][31] = 1'b1;
+    push_field_words(sig_header(0, 0, 1, 0), failed, 2);
+    expect_no_pass("held SIG field with a failed CRC");
+    expect_pass();
+    send_lsig(all, 24'h00F1A5, 1);
+    wait_fft_idle();
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(ERR_HELD_DROPPED | ERR_DEC_CHECK, "failed SIG field dropped by L-SIG");
+    clear_flags();
+
+    // Bits that fail while the symbols arrive: the field completes and waits for valid bits
+    lsig_words[0] = 32'h0000_3C96;
+    failed = lsig_words;
+    failed[0] = CHECK_FAILED | 32'h0000_C369;
+    set_field(FIELD_LSIG, lsig_header(), lsig_words);
+    send_symbol(2, all, 1);
+    core_wait(200);
+    push_field_words(lsig_header(), failed, 1);
+    wait_dec_idle();
+    if (capture_state != CAP_FIRST) fail("drops: L-SIG was not arriving when its bits failed");
+    expect_flags(ERR_DEC_CHECK, "bits failed while L-SIG arrives");
+    clear_flags();
+    wait_fft_idle();
+    push_field_words(lsig_header(), failed, 1);
+    wait_dec_idle();
+    if (capture_state != CAP_WAIT) fail("drops: the LSIG field was not waiting for RL-SIG when its bits failed");
+    expect_flags(ERR_DEC_CHECK, "bits failed while RL-SIG is awaited");
+    clear_flags();
+    send_symbol(3, all, 1);
+    core_wait(200);
+    push_field_words(lsig_header(), failed, 1);
+    wait_dec_idle();
+    if (capture_state != CAP_SECOND) fail("drops: RL-SIG was not arriving when its bits failed");
+    wait_fft_idle();
+    expect_no_pass("LSIG completed after its bits failed");
+    expect_flags(ERR_DEC_CHECK, "bits failed while RL-SIG arrives");
+    clear_flags();
+    expect_pass();
+    push_field_words(lsig_header(), lsig_words, 1);
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(0, "LSIG with valid bits after three failed");
+
+    // Failed bits of a field whose second symbol never came: a new packet drops it silently
+    send_symbol(2, all);
+    wait_fft_idle();
+    push_field_words(lsig_header(), failed, 1);
+    wait_dec_idle();
+    new_channel(590.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(ERR_DEC_CHECK, "failed LSIG field abandoned before RL-SIG");
+    clear_flags();
+
+    // Failed bits of a field whose RL-SIG is still arriving: a new packet drops it with SYMBOL_DROPPED
+    send_symbol(2, all);
+    wait_fft_idle();
+    send_symbol(3, all, 1);
+    core_wait(200);
+    push_field_words(lsig_header(), failed, 1);
+    wait_dec_idle();
+    if (capture_state != CAP_SECOND) fail("drops: RL-SIG was not arriving when its bits failed");
+    fft_queue.delete();
+    new_channel(600.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(ERR_DEC_CHECK | ERR_SYMBOL_DROPPED, "failed LSIG field abandoned in RL-SIG");
+    clear_flags();
+
+    // A stored failed L-SIG counts as an LSIG pass started for first beats two or more cycles after
+    // its verdict word, so an L-SIG there starts a new packet and one a cycle earlier does not
+    for (int delay = 1; delay <= 2; delay++) begin
+      string what;
+      what = $sformatf("L-SIG %0d cycles after a failed verdict word", delay);
+      if (delay > 1) begin
+        expect_pass();
+        send_ltf(all);
+        wait_fft_idle();
+        wait_pass();
+        read_all();
+      end
+      lsig_words[0] = 32'h0000_5A00 + delay;
+      send_lsig(all, lsig_words[0], 0, 0);
+      wait_fft_idle();
+      push_word(lsig_header(), 1, 0);
+      wait_dec_idle();
+      @(negedge clk_core);
+      #(core_low_ns / 8.0);
+      push_word(CHECK_FAILED | lsig_words[0], 0, 1);
+      push_idle(delay);
+      send_symbol(2, all);
+      @(negedge clk_core);
+      #(core_low_ns * 0.75);
+      if (!dec_taken || fft_valid) fail($sformatf("drops: %s, verdict word not taken alone", what));
+      wait_fft_idle();
+      if (count_inner != ((delay == 1) ? 2 : 0)) fail($sformatf("drops: %s, bench model count %0d", what, count_inner));
+      send_symbol(3, all);
+      wait_fft_idle();
+      expect_pass();
+      push_field_words(lsig_header(), lsig_words, 1);
+      wait_dec_idle();
+      wait_pass();
+      read_all();
+      wait_reads_done();
+      expect_flags(ERR_HELD_DROPPED | ERR_DEC_CHECK, what);
+      clear_flags();
+    end
+  endtask
+
+  // A verdict word offered in the cycle that a core reset arrives is not taken, and stays offered,
+  // so the parser takes it after the reset as a word without a field. One taken in the cycle
+  // before may or may not reach ERROR.
+  task automatic verdict_at_core_reset();
+    int all [$];
+    int lsig_words [8];
+    tones_range(all, 0, 895);
+    for (int i = 0; i < 8; i++) lsig_words[i] = 0;
+    new_channel(610.0, 10.0);
+    for (int trial = 0; trial < 6; trial++) begin
+      bit          offered_at_reset;
+      string       what;
+      logic [31:0] data;
+      offered_at_reset = trial % 2 == 0;
+      what = offered_at_reset ? "verdict word offered in the cycle of a core reset" :
+                                "verdict word taken in the cycle before a core reset";
+      expect_pass();
+      send_ltf(all);
+      wait_fft_idle();
+      wait_pass();
+      read_all();
+      lsig_words[0] = 32'h0000_A000 + trial;
+      send_lsig(all, lsig_words[0], 0, 0);
+      wait_fft_idle();
+      push_word(lsig_header(), 1, 0);
+      wait_dec_idle();
+      wait_reads_done();
+      expect_flags(0, {what, ", before"});
+      core_wait(3 * trial);
+      @(negedge clk_core);
+      #(core_low_ns / 8.0);
+      push_word(CHECK_FAILED | lsig_words[0], 0, 1);
+      if (!offered_at_reset) core_wait(1);
+      assert_core_reset();
+      core_wait(4);
+      if (offered_at_reset && dec_queue.size() != 1) fail($sformatf("reset_core: %s was taken", what));
+      if (!offered_at_reset && dec_queue.size() != 0) fail($sformatf("reset_core: %s was not taken", what));
+      release_core_reset(0);
+      wait_dec_idle();
+      core_wait(120);
+      expect_no_pass(what);
+      read_sample();
+      if (offered_at_reset) begin
+        expect_flags(ERR_DEC_FRAMING, what);
+        clear_flags();
+      end else begin
+        axi_read(ADDR_ERROR, data);
+        $display("[%0t] note: %s, ERROR read 0x%0h", $time, what, data);
+        expect_flags_around_reset(ERR_DEC_CHECK, 0, what);
+      end
+    end
+
+    // The parser waits for a header and the next packet runs whole
+    new_channel(620.0, 10.0);
+    run_packet(all, sig_header(0, 0, 1, 0), 2, 1);
+    expect_flags(0, "packet after the verdict words at core resets");
+  endtask
+
+  task automatic verdict_at_cfg_reset();
+    int all [$];
+    int lsig_words [8];
+    int failed [8];
+    tones_range(all, 0, 895);
+    for (int i = 0; i < 8; i++) begin
+      lsig_words[i] = 0;
+      failed[i] = 0;
+    end
+    lsig_words[0] = 32'h0000_5E11;
+    failed[0] = CHECK_FAILED | 32'h0000_A1EE;
+    new_channel(600.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+    send_lsig(all, lsig_words[0], 0, 0);
+    wait_fft_idle();
+
+    // A configuration reset clears DEC_CHECK, and one delivered long before does not come back
+    push_field_words(lsig_header(), failed, 1);
+    wait_dec_idle();
+    expect_flags(ERR_DEC_CHECK, "failed field before a configuration reset");
+    assert_cfg_reset();
+    cfg_wait(6);
+    release_cfg_reset();
+    core_wait(120);
+    expect_register(ADDR_ERROR, 32'h0, "ERROR after a configuration reset long after DEC_CHECK");
+
+    // One raised just before the reset may come back once, and not after a clear
+    for (int offset = 0; offset < 40; offset += 8) begin
+      logic [31:0] data;
+      push_field_words(lsig_header(), failed, 1);
+      wait_dec_idle();
+      core_wait(offset);
+      assert_cfg_reset();
+      cfg_wait(2);
+      release_cfg_reset();
+      core_wait(120);
+      axi_read(ADDR_ERROR, data);
+      $display("[%0t] note: failed field %0d cycles before a configuration reset, ERROR read 0x%0h", $time, offset, data);
+      expect_flags_around_reset(ERR_DEC_CHECK, 0,
+                                $sformatf("failed field %0d cycles before a configuration reset", offset));
+    end
+
+    // The parser and the capture go on across a configuration reset
+    push_word(lsig_header(), 1, 0);
+    wait_dec_idle();
+    assert_cfg_reset();
+    push_word(failed[0], 0, 1);
+    wait_dec_idle();
+    if (rst_cfg_n) fail("reset_cfg: the verdict word was not taken during the configuration reset");
+    cfg_wait(8);
+    release_cfg_reset();
+    expect_flags(ERR_DEC_CHECK, "verdict word taken during a configuration reset");
+    clear_flags();
+    expect_pass();
+    push_field_words(lsig_header(), lsig_words, 1);
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(0, "LSIG field after the configuration resets");
+    expect_status("after the failed fields and configuration resets");
+  endtask
+
+  // DEC_CHECK AGAINST ITS CLEAR
+  // After a long configuration reset the crossing rounds keep one phase for a few hundred cycles,
+  // so a verdict word taken at a fixed cycle after it reaches ERROR at a fixed edge. A clear swept
+  // in steps of one core cycle lands on that edge, with a read of ERROR in its own cycle. An event
+  // that read did not see arrived in or after the clear's cycle, so it must still be set.
+  localparam int CLEAR_WORD = 40;
+  localparam int CLEAR_FIRST = -6;
+  localparam int CLEAR_LAST = 60;
+
+  task automatic clear_sweep();
+    int outcomes [4];
+    for (int i = 0; i < 4; i++) outcomes[i] = 0;
+    short_lsig();
+    wait_fft_idle();
+    for (int offset = CLEAR_FIRST; offset <= CLEAR_LAST; offset++) begin
+      longint      mark;
+      logic [31:0] during;
+      logic [31:0] after;
+      string       what;
+      what = $sformatf("clear %0d cycles after the verdict word", offset);
+      during = 0;
+      after = 0;
+      assert_cfg_reset();
+      cfg_wait(16);
+      release_cfg_reset();
+      mark = core_cycle;
+      fork
+        begin
+          while (core_cycle < mark + CLEAR_WORD - 2) @(negedge clk_core);
+          #(core_low_ns / 8.0);
+          push_word(lsig_header(), 1, 0);
+          push_word(CHECK_FAILED, 0, 1);
+        end
+        begin
+          while (core_cycle < mark + CLEAR_WORD + offset) @(negedge clk_core);
+          fork
+            axi_write(ADDR_ERROR, ERR_DEC_CHECK, 4'b0001);
+            axi_read(ADDR_ERROR, during);
+          join
+        end
+      join
+      wait_dec_idle();
+      core_wait(120);
+      axi_read(ADDR_ERROR, after);
+      outcomes[2 * during[4] + after[4]]++;
+      if ((during & ~ERR_DEC_CHECK) != 0 || (after & ~ERR_DEC_CHECK) != 0)
+        fail($sformatf("%s: ERROR read 0x%0h with the clear and 0x%0h after it", what, during, after));
+      if (!during[4] && !after[4]) fail($sformatf("%s: DEC_CHECK lost to a clear in the cycle it arrived", what));
+      if (offset <= 0 && (during[4] || !after[4]))
+        fail($sformatf("%s: ERROR read 0x%0h with the clear and 0x%0h after it, expected 0 and 0x10", what, during,
+                       after));
+      if (offset >= 52 && (!during[4] || after[4]))
+        fail($sformatf("%s: ERROR read 0x%0h with the clear and 0x%0h after it, expected 0x10 and 0", what, during,
+                       after));
+      model_flags = after;
+    end
+    $display("clear sweep: %0d clears before the event, %0d after it, %0d seen set and kept", outcomes[1], outcomes[2],
+             outcomes[3]);
+    if (outcomes[1] == 0 || outcomes[2] == 0) fail("axi: the clear sweep did not cross the arrival of DEC_CHECK");
+    clear_flags();
   endtask
 
   // CASE REPLAY
@@ -3138,7 +3742,7 @@ module eyre_ddce_tb;
   localparam int CASE_PASSES = 8;
   logic [127:0] case_beats [CASE_BEATS];
   logic [47:0]  case_words [CASE_WORDS];
-  logic [7:0]   case_steps [64];
+  logic [8:0]   case_steps [64];    // DEC_CHECK, pass kind, other flags
   logic [127:0] case_estimates [CASE_PASSES * TONES];
   logic [31:0]  case_noise [CASE_PASSES * SUMS];
 
@@ -3154,13 +3758,13 @@ module eyre_ddce_tb;
     $readmemh({"tests/cases/", name, "_steps.hex"}, case_steps);
     $readmemh({"tests/cases/", name, "_estimates.hex"}, case_estimates);
     $readmemh({"tests/cases/", name, "_noise.hex"}, case_noise);
-    if (case_steps[0] === 8'hFF || case_steps[0] === 8'hxx) begin
+    if (case_steps[0][7:0] === 8'hFF || case_steps[0][7:0] === 8'hxx) begin
       fail($sformatf("vectors: case %s has no steps", name));
       return;
     end
 
     // Each case starts from a core reset with the default weights and a clear ERROR
-    axi_write(ADDR_ERROR, 32'hF, 4'b0001);
+    axi_write(ADDR_ERROR, ERR_ALL, 4'b0001);
     assert_core_reset();
     core_wait(4);
     release_core_reset(0);
@@ -3169,7 +3773,7 @@ module eyre_ddce_tb;
     beat_index = 0;
     word_index = 0;
     pass_index = 0;
-    for (int step = 0; step < 64 && case_steps[step] != 8'hFF; step++) begin
+    for (int step = 0; step < 64 && case_steps[step][7:0] != 8'hFF; step++) begin
       int kind;
       kind = case_steps[step][7:4];
       while (case_beats[beat_index] != '1 && case_beats[beat_index][127:120] == step) begin
@@ -3200,7 +3804,7 @@ module eyre_ddce_tb;
                            observed_estimates[t], case_estimates[pass_index * TONES + t]));
         pass_index++;
       end else core_wait(200);
-      expect_flags(case_steps[step][3:0], $sformatf("vectors %s step %0d", name, step));
+      expect_flags({case_steps[step][8], case_steps[step][3:0]}, $sformatf("vectors %s step %0d", name, step));
     end
     observe = 0;
     $display("vectors: case %s replayed, %0d passes", name, pass_index);
@@ -3209,7 +3813,10 @@ module eyre_ddce_tb;
   task automatic test_vectors();
     replay_case("packet320");
     replay_case("fullscale");
-    replay_case("framing");
+
+    // The framing case is not replayed, since bit 31 of its dirty L-SIG word is a failed check
+    // under the decoder verdict. The verdict case plays the same sequence with that bit clear.
+    replay_case("verdict");
   endtask
 
   // Each test runs in its own process once the setup is done

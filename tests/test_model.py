@@ -63,6 +63,20 @@ def packet_events():
     return sum(packet_fields(), [])
 
 
+def failed(words):
+    return list(words[:-1]) + [words[-1] | 1 << 31]
+
+
+def decoded_words(header, words):
+    return [("word", 1, 0, header)] + [("word", 0, int(n == len(words) - 1), word) for n, word in enumerate(words)]
+
+
+def published_state(model):
+    last = model.passes[-1]
+    return (len(model.passes), model.published_field, model.counts,
+            [list(row) for row in model.estimates], list(last.noise), last.latency_start)
+
+
 # REFERENCES
 
 def test_encoder_impulse():
@@ -341,6 +355,273 @@ def test_parser_and_capture_flags():
     assert model.flags & ddce.HELD_DROPPED
     model.beat(0, 0, 2, 0, 0)
     assert model.flags & ddce.SYMBOL_DROPPED
+
+
+# DECODER CHECK
+
+def test_failed_lsig_check_starts_no_pass():
+    ltf, lsig, _ = packet_fields()
+    model = ddce.Model()
+    model.run(ltf)
+    before = published_state(model)
+
+    model.run(lsig[:2 * ddce.TONES] + decoded_words(ddce.KIND_LSIG, failed(LSIG_WORDS)))
+    assert published_state(model) == before
+    assert model.flags == ddce.DEC_CHECK
+    assert model.field.phase == "held" and model.bits is None and not model.pass_ready()
+
+    # The kept symbols are dropped as any held field
+    model.beat(1, 0, 2, 0, 0)
+    assert model.flags == ddce.DEC_CHECK | ddce.HELD_DROPPED
+
+
+def test_failed_sig_check_starts_no_pass():
+    all_segments = ddce.header_word(ddce.KIND_SIG, 0, 1, 1, 0)
+    for header, words in ((all_segments, SIG_WORDS[:2]), (SIG_HEADER, SIG_WORDS[:2]),
+                          (SIG_HEADER, SIG_WORDS), (SIG_HEADER, SIG_WORDS * 2)):
+        ltf, lsig, sig = packet_fields()
+        model = ddce.Model()
+        model.run(ltf + lsig)
+        before = published_state(model)
+
+        model.run(sig[:2 * ddce.TONES] + decoded_words(header, failed(words)))
+        assert published_state(model) == before, (header, len(words))
+        assert model.flags == ddce.DEC_CHECK
+        assert model.field.phase == "held" and model.bits is None
+
+
+def test_check_bit_of_other_words_is_ignored():
+    # Bit 31 of words 0 and 2 is a data bit of its block, of word 1 an unused bit
+    words = [word | 1 << 31 for word in SIG_WORDS[:-1]] + SIG_WORDS[-1:]
+    table = ddce.reference_table(ddce.KIND_SIG, SIG_HEADER, words)
+    ltf, lsig, _ = packet_fields()
+    sig = field_events(ddce.KIND_SIG, (4, 5), table, SIG_HEADER, words)
+
+    model = ddce.Model()
+    passes = model.run(ltf + lsig + sig)
+    assert [result.kind for result in passes] == [1, 2, 3] and model.flags == 0
+    for tone in INNER:
+        for chain in range(ddce.CHAINS):
+            h = channel(tone, chain)
+            assert passes[2].estimates[tone][chain] == (8 * h[0], 8 * h[1])
+
+    # The same bit on the last word fails the field
+    model = ddce.Model()
+    passes = model.run(ltf + lsig + sig[:2 * ddce.TONES] + decoded_words(SIG_HEADER, failed(words)))
+    assert [result.kind for result in passes] == [1, 2] and model.flags == ddce.DEC_CHECK
+
+
+def test_framing_error_hides_check_bit():
+    verdict = 1 << 31
+    ltf, lsig, sig = packet_fields()
+    lsig_held = ltf + lsig[:2 * ddce.TONES]
+    sig_held = ltf + lsig + sig[:2 * ddce.TONES]
+    framed_wrongly = (
+        (lsig_held, [("word", 1, 0, ddce.KIND_LSIG), ("word", 0, 0, LSIG_WORDS[0]), ("word", 0, 1, verdict)]),
+        (lsig_held, [("word", 0, 1, verdict)]),
+        (lsig_held, [("word", 1, 0, ddce.KIND_LSIG | 1 << 2), ("word", 0, 1, verdict)]),
+        (lsig_held, [("word", 1, 0, ddce.KIND_LSIG), ("word", 0, 0, verdict), ("word", 1, 0, ddce.KIND_LSIG)]),
+        (sig_held, [("word", 1, 0, SIG_HEADER), ("word", 0, 1, verdict)]),
+        (sig_held, decoded_words(SIG_HEADER, SIG_WORDS[:2] + [verdict])),
+        (sig_held, decoded_words(SIG_HEADER, SIG_WORDS * 2 + [verdict])),
+    )
+    for held, words in framed_wrongly:
+        model = ddce.Model()
+        model.run(held)
+        passes = len(model.passes)
+        model.run(words)
+        assert model.flags == ddce.DEC_FRAMING, words
+        assert len(model.passes) == passes and model.field.phase == "held"
+
+    # A field discarded for its kind is skipped to its end, verdict unread
+    model = ddce.Model()
+    model.run(ltf + lsig[:2 * ddce.TONES])
+    model.run(decoded_words(SIG_HEADER, failed(SIG_WORDS[:2])))
+    assert model.flags == ddce.DEC_KIND
+
+    # Correctly framed, the same verdict counts
+    model = ddce.Model()
+    model.run(ltf + lsig[:2 * ddce.TONES] + decoded_words(ddce.KIND_LSIG, [verdict]))
+    assert model.flags == ddce.DEC_CHECK and len(model.passes) == 1
+
+
+def test_valid_field_after_failed_check_starts_pass():
+    ltf, lsig, sig = packet_fields()
+    clean = ddce.Model()
+    expected = clean.run(ltf + lsig + sig)
+
+    # LSIG bits failed after capture, SIG bits failed before its second symbol
+    model = ddce.Model()
+    model.run(ltf + lsig[:2 * ddce.TONES] + decoded_words(ddce.KIND_LSIG, failed(LSIG_WORDS)))
+    assert len(model.passes) == 1
+    model.run(decoded_words(ddce.KIND_LSIG, LSIG_WORDS))
+    model.run(sig[:ddce.TONES] + decoded_words(SIG_HEADER, failed(SIG_WORDS)) + sig[ddce.TONES:2 * ddce.TONES])
+    assert len(model.passes) == 2 and model.field.phase == "held"
+    passes = model.run(decoded_words(SIG_HEADER, SIG_WORDS))
+
+    assert [result.kind for result in passes] == [1, 2, 3]
+    assert [result.counts_before for result in passes] == [(0, 0), (2, 0), (4, 2)]
+    assert [result.estimates for result in passes] == [result.estimates for result in expected]
+    assert model.flags == ddce.DEC_CHECK
+
+
+def test_failed_check_in_cycle_of_field_start():
+    ltf, lsig, _ = packet_fields()
+    lsig_beats = lsig[:2 * ddce.TONES]
+    model = ddce.Model()
+    model.run(ltf + lsig_beats + [("word", 1, 0, ddce.KIND_LSIG)])
+
+    # The verdict belongs to the field open before the start
+    model.run([("cycle", lsig_beats[0][1:], (0, 1, failed(LSIG_WORDS)[0]))])
+    assert model.flags == ddce.HELD_DROPPED | ddce.DEC_CHECK
+    assert model.field.phase == "first" and model.bits is None
+
+    model.run(lsig_beats[1:])
+    assert len(model.passes) == 1 and model.field.phase == "held"
+    model.run(decoded_words(ddce.KIND_LSIG, LSIG_WORDS))
+    assert len(model.passes) == 2
+
+
+def test_check_flag_survives_clear_of_its_delivery():
+    ltf, lsig, _ = packet_fields()
+    model = ddce.Model(deliver_at_once=False)
+    model.run(ltf + lsig[:2 * ddce.TONES] + decoded_words(ddce.KIND_LSIG, failed(LSIG_WORDS)))
+    assert model.flags == 0
+
+    # A clear in the cycle of the delivery, then one after it
+    model.clear_errors(ddce.DEC_CHECK)
+    model.deliver_events()
+    assert model.flags == ddce.DEC_CHECK
+    model.clear_errors(ddce.DEC_CHECK)
+    model.deliver_events()
+    assert model.flags == 0
+
+    model.run(decoded_words(ddce.KIND_LSIG, failed(LSIG_WORDS)))
+    model.deliver_events()
+    assert model.flags == ddce.DEC_CHECK
+    model.cfg_reset()
+    assert model.flags == 0 and len(model.passes) == 1
+
+
+def test_core_reset_forgets_failed_check():
+    ltf, lsig, _ = packet_fields()
+    lsig_beats = lsig[:2 * ddce.TONES]
+
+    # Verdict taken, reset before its delivery
+    model = ddce.Model(deliver_at_once=False)
+    model.run(ltf + lsig_beats + decoded_words(ddce.KIND_LSIG, failed(LSIG_WORDS)))
+    model.core_reset()
+    model.deliver_events()
+    assert model.flags == 0 and len(model.passes) == 1
+    assert model.field is None and model.read(0) == (ddce.KIND_NONE, 0)
+
+    # Delivered before the reset
+    model = ddce.Model(deliver_at_once=False)
+    model.run(ltf + lsig_beats + decoded_words(ddce.KIND_LSIG, failed(LSIG_WORDS)))
+    model.deliver_events()
+    model.core_reset()
+    assert model.flags == ddce.DEC_CHECK and len(model.passes) == 1
+
+    # Verdict word refused at the reset and offered again after it
+    model = ddce.Model()
+    model.run(ltf + lsig_beats + [("word", 1, 0, ddce.KIND_LSIG), ("core_reset",)])
+    model.run([("word", 0, 1, failed(LSIG_WORDS)[0])])
+    assert model.flags == ddce.DEC_FRAMING and len(model.passes) == 1
+
+
+# FAILED FIELDS IN THE PACKET RULE
+
+def test_lsig_after_failed_lsig_starts_new_packet():
+    ltf, lsig, sig = packet_fields()
+    failed_lsig = ltf + lsig[:2 * ddce.TONES] + decoded_words(ddce.KIND_LSIG, failed(LSIG_WORDS))
+
+    # Next packet, L-LTF lost, opposite channel
+    model = ddce.Model()
+    model.run(failed_lsig)
+    assert model.counts == (2, 0)
+    _, lsig_next, _ = packet_fields(gain=-1)
+    passes = model.run(lsig_next)[1:]
+    assert [result.kind for result in passes] == [ddce.KIND_LSIG]
+    assert passes[0].counts_before == (0, 0) and passes[0].counts_after == (2, 2)
+    for tone in range(ddce.TONES):
+        for chain in range(ddce.CHAINS):
+            h = channel(tone, chain)
+            assert passes[0].estimates[tone][chain] == (-8 * h[0], -8 * h[1])
+    assert model.flags == ddce.DEC_CHECK | ddce.HELD_DROPPED
+
+    # The SIG field of the same packet goes on from the LTF pass
+    model = ddce.Model()
+    model.run(failed_lsig)
+    passes = model.run(sig)[1:]
+    assert [result.kind for result in passes] == [ddce.KIND_SIG]
+    assert passes[0].counts_before == (2, 0)
+
+
+def test_first_symbol_after_failed_sig_starts_new_packet():
+    ltf, lsig, sig = packet_fields()
+    failed_sig = ltf + lsig + sig[:2 * ddce.TONES] + decoded_words(SIG_HEADER, failed(SIG_WORDS))
+    for code in (0, 2, 4):
+        model = ddce.Model()
+        model.run(failed_sig)
+        assert model.counts == (4, 2)
+        model.beat(1, 0, code, 0, 0)
+        assert model.counts == (0, 0), code
+
+    # A SIG field alone, opposite channel
+    model = ddce.Model()
+    model.run(failed_sig)
+    _, _, sig_next = packet_fields(gain=-1)
+    passes = model.run(sig_next)[2:]
+    assert [result.kind for result in passes] == [ddce.KIND_SIG]
+    assert passes[0].counts_before == (0, 0)
+    for tone in range(ddce.TONES):
+        for chain in range(ddce.CHAINS):
+            h = channel(tone, chain)
+            expected = (-8 * h[0], -8 * h[1]) if SIG_TABLE[tone] is not None else (0, 0)
+            assert passes[0].estimates[tone][chain] == expected
+    assert model.flags == ddce.DEC_CHECK | ddce.HELD_DROPPED
+
+
+def test_failed_field_not_stored_does_not_count():
+    ltf, lsig, sig = packet_fields()
+    held = ltf + lsig + sig[:2 * ddce.TONES] + decoded_words(SIG_HEADER, SIG_WORDS)[:-1]
+    verdict = ("word", 0, 1, failed(SIG_WORDS)[-1])
+    start = ("beat", 1, 1, 4, 0, 0)
+
+    # Counts only when the verdict comes before the first symbol
+    orders = (
+        ([verdict, start], (0, 0)),
+        ([start, verdict], (4, 2)),
+        ([("cycle", start[1:], verdict[1:])], (4, 2)),
+    )
+    for order, counts in orders:
+        model = ddce.Model()
+        model.run(held + order)
+        assert model.flags & ddce.DEC_CHECK and len(model.passes) == 2
+        passes = model.run(sig)[2:]
+        assert [result.kind for result in passes] == [ddce.KIND_SIG]
+        assert passes[0].counts_before == counts, order
+
+
+def test_kind_discarded_failed_field_sets_kind_flag_alone():
+    ltf, lsig, sig = packet_fields()
+    failed_sig = decoded_words(SIG_HEADER, failed(SIG_WORDS))
+    too_long = decoded_words(SIG_HEADER, failed(SIG_WORDS * 3))
+
+    # Held L-SIG: verdict and count unread
+    model = ddce.Model()
+    model.run(ltf + lsig[:2 * ddce.TONES] + failed_sig + too_long)
+    assert model.flags == ddce.DEC_KIND
+
+    # The next L-SIG continues the packet
+    passes = model.run(lsig)[1:]
+    assert [result.counts_before for result in passes] == [(2, 0)]
+
+    # Read for a held SIG field, the same words start a new packet at the next SIG symbol
+    model.run(sig[:2 * ddce.TONES] + failed_sig)
+    assert model.flags == ddce.DEC_KIND | ddce.HELD_DROPPED | ddce.DEC_CHECK
+    passes = model.run(sig)[2:]
+    assert [result.counts_before for result in passes] == [(0, 0)]
 
 
 def test_issue_cycles_and_budget():
