@@ -52,12 +52,25 @@ ci:
 
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
-.PHONY: signoff check-floorplan-cts check-rules-final trunk-spacing-fault slvt-final shift-sim-final
+.PHONY: signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
+	trunk-spacing-fault slvt-final shift-sim-final reset-assertion
 
 # The floorplan and scan targets again on the last database before routing, which holds the chains as
 # stitched after the clock tree.
 check-floorplan-cts: $(BUILD)/4_cts.odb
 	python3 scripts/check_floorplan.py $(BUILD)/4_cts.def --settings flow/settings.tcl
+
+# The same targets on the routed design, where the signal wiring must also stay on M2 to M7.
+check-floorplan-final: $(BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py $(BUILD)/6_final.def --settings flow/settings.tcl
+
+# The check must refuse a placed layout with a bank turned the wrong way, and a routed one with a signal wire
+# on M8.
+floorplan-fault: $(BUILD)/3_place.odb
+	sh tests/floorplan_check_mutant.sh $(BUILD)/3_place.def flow/settings.tcl $(BUILD)/planted_bank.def
+
+floorplan-routed-fault: $(BUILD)/6_final.odb
+	sh tests/floorplan_routed_mutant.sh $(BUILD)/6_final.def flow/settings.tcl $(BUILD)/planted_routed.def
 
 check-rules-final: $(BUILD)/6_final.odb
 	MANUFACTURABILITY_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_manufacturability.tcl
@@ -84,8 +97,22 @@ shift-sim-final: $(BUILD)/6_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/4_cts_tree.scan_chains.txt \
 	    --top $(DESIGN) --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
 
+# Each reset's assertion through its synchronizer's set pins to the ready outputs of its domain, in one session
+# for each corner on the parasitics of the hand-off views. HANDOFF is set after this file is read, so the
+# recipe makes those itself.
+reset-assertion: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
+	@status=0; for corner in slow fast; do \
+	    log=$(BUILD)/reset_assertion.$$corner.log; \
+	    RESET_ASSERTION_CORNER=$$corner RESET_ASSERTION_DB=$(BUILD)/6_final.odb \
+	    RESET_ASSERTION_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef $(LAYOUT) scripts/reset_assertion.tcl > $$log 2>&1 \
+	    || status=1; \
+	    if grep -q "^corner " $$log; then sed -n '/^corner /,$$p' $$log; else tail -20 $$log; fi; \
+	done; exit $$status
+
 SIGNOFF_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
-	shift-sim-final reset-check handoff abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault
+	shift-sim-final reset-check handoff abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault \
+	check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
 SIGNOFF_FLAGS ?=

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed or routed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -17,6 +17,7 @@ ASPECT = (1.5, 1.7)             # width over height
 CHAIN_LIMIT = 300
 SIGNAL_LAYERS = ("M2", "M7")
 ROUTING_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+PIN_ACCESS_LAYER = "M1"
 BUFFER = "fakeram7_256x256"
 BANK = "fakeram_256x128"
 SOUTH_PREFIXES = ("fft_", "est_")
@@ -27,14 +28,25 @@ class Miss(Exception):
     pass
 
 
+def via_layers(layers):
+    """Lowest and highest routing layer of a via."""
+    metals = sorted((ROUTING_ORDER.index(layer) for layer in layers if layer in ROUTING_ORDER))
+    return (ROUTING_ORDER[metals[0]], ROUTING_ORDER[metals[-1]]) if metals else None
+
+
 def read_lef(paths):
-    """Masters: size, class, pin directions and the centre of their signal pins."""
-    masters = {}
+    """Masters (size, class, pin directions and the centre of their signal pins) and the layers of each via."""
+    masters, vias = {}, {}
     for path in paths:
         try:
             text = Path(path).read_text()
         except OSError as error:
             raise Miss(f"cannot read LEF {path}: {error}")
+        for name, body in re.findall(r"^VIA\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            layers = via_layers(re.findall(r"^\s*LAYER\s+(\S+)\s*;", body, re.M))
+            if layers is None:
+                raise Miss(f"via {name} in {path} has no routing layer")
+            vias[name] = layers
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
@@ -55,7 +67,7 @@ def read_lef(paths):
                              "pin_x": sum(x for x, _ in centres) / len(centres) if centres else None}
     if not masters:
         raise Miss("the LEF files define no master")
-    return masters
+    return masters, vias
 
 
 def section(text, name):
@@ -65,7 +77,94 @@ def section(text, name):
     return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
 
 
-def read_def(path):
+TOKEN = re.compile(r"\([^)]*\)|[^\s()]+")
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def point(token, last):
+    values = token[1:-1].split()
+    if len(values) < 2 or (last is None and "*" in values[:2]):
+        raise Miss(f"unparsed point {token}")
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    return x, y
+
+
+def read_wiring(tokens, index, vias, special, shapes):
+    """Walks one wiring statement from its first layer and returns the index of the token after it."""
+    layer = last = None
+    new_path = True
+    while index < len(tokens):
+        token = tokens[index]
+        if new_path:
+            layer, last, new_path = token, None, False
+            index += 2 if special else 1
+        elif token == "NEW":
+            new_path = True
+            index += 1
+        elif token == "+":
+            if not (special and tokens[index + 1] in ("SHAPE", "STYLE")):
+                return index
+            index += 3
+        elif token == "TAPER":
+            index += 1
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif token == "RECT":
+            shapes.append(("patch", layer, 0))
+            index += 2
+        elif token == "VIRTUAL":
+            last = point(tokens[index + 1], last)
+            index += 2
+        elif token.startswith("("):
+            current = point(token, last)
+            if last is not None:
+                shapes.append(("wire", layer, abs(current[0] - last[0]) + abs(current[1] - last[1])))
+            last = current
+            index += 1
+        else:
+            if token not in vias:
+                raise Miss(f"unknown via {token} on {layer}")
+            bottom, top = vias[token]
+            if layer not in (bottom, top):
+                raise Miss(f"via {token} ({bottom} to {top}) placed on {layer}")
+            shapes.append(("via", token, 0))
+            # Points after a via lie on its other layer
+            layer = top if layer == bottom else bottom
+            index += 1
+            if index < len(tokens) and tokens[index] in ORIENTATIONS:
+                index += 1
+    return index
+
+
+def read_routing(statement, vias, special):
+    """Wires, patches and vias of one net, each as kind, layer or via name, and length."""
+    tokens = TOKEN.findall(statement)
+    shapes = []
+    index = 2
+    while index < len(tokens):
+        if tokens[index] != "+":
+            index += 1
+            continue
+        keyword = tokens[index + 1]
+        if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            index = read_wiring(tokens, index + 2, vias, special, shapes)
+        elif keyword == "SHIELD":
+            index = read_wiring(tokens, index + 3, vias, special, shapes)
+        elif special and keyword in ("RECT", "POLYGON"):
+            shapes.append(("patch", tokens[index + 2], 0))
+            index += 3
+        elif special and keyword == "VIA":
+            if tokens[index + 2] not in vias:
+                raise Miss(f"unknown via {tokens[index + 2]}")
+            shapes.append(("via", tokens[index + 2], 0))
+            index += 3
+        else:
+            index += 2
+    return shapes
+
+
+def read_def(path, vias):
     try:
         text = Path(path).read_text()
     except OSError as error:
@@ -75,7 +174,7 @@ def read_def(path):
     if not units or not die:
         raise Miss("the DEF has no UNITS or DIEAREA")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()]}
+    design = {"die": [int(value) / scale for value in die.groups()], "scale": scale}
 
     rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)",
                       text, re.M)
@@ -116,16 +215,56 @@ def read_def(path):
                 blockages.append([int(value) / scale for value in rect])
     design["blockages"] = blockages
 
-    nets, wire_layers = {}, set()
+    # Vias of the DEF
+    vias = dict(vias)
+    for statement in section(text, "VIAS") if re.search(r"^VIAS", text, re.M) else []:
+        name = re.match(r"-\s+(\S+)", statement)
+        rule = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+        layers = via_layers(rule.groups() if rule else re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", statement))
+        if not name or layers is None:
+            raise Miss(f"unparsed via: {statement[:80]}")
+        vias[name.group(1)] = layers
+    design["vias"] = vias
+
+    # Wiring of every net but power and ground, totalled by kind and layer or via with the first net seen
+    routing, routed = {}, set()
+
+    def add(net, shapes):
+        if shapes:
+            routed.add(net)
+        for kind, key, length in shapes:
+            entry = routing.setdefault((kind, key), [0, 0, net])
+            entry[0] += 1
+            entry[1] += length
+
+    nets = {}
     for statement in section(text, "NETS"):
         name = re.match(r"-\s+(\S+)", statement)
         if not name:
             raise Miss(f"unparsed net: {statement[:80]}")
         head = statement.split("+", 1)[0]
         nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        wire_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+        try:
+            add(name.group(1), read_routing(statement, vias, False))
+        except Miss as error:
+            raise Miss(f"net {name.group(1)}: {error}")
+
+    power = []
+    for statement in section(text, "SPECIALNETS") if re.search(r"^SPECIALNETS", text, re.M) else []:
+        name = re.match(r"-\s+(\S+)", statement)
+        if not name:
+            raise Miss(f"unparsed special net: {statement[:80]}")
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)\b", statement):
+            power.append(name.group(1))
+        else:
+            try:
+                add(name.group(1), read_routing(statement, vias, True))
+            except Miss as error:
+                raise Miss(f"special net {name.group(1)}: {error}")
     design["nets"] = nets
-    design["wire_layers"] = wire_layers
+    design["routing"] = routing
+    design["routed"] = routed
+    design["power"] = power
     return design
 
 
@@ -295,9 +434,41 @@ def check_layers(design, settings_path, misses):
         misses.append(f"clock layers {ranges['clock']} leave {SIGNAL_LAYERS[0]}..{SIGNAL_LAYERS[1]}")
     print(f"routing layers: signal {'-'.join(ranges.get('signal', ('?',)))}, "
           f"clock {'-'.join(ranges.get('clock', ('?',)))}")
-    stray = sorted(layer for layer in design["wire_layers"] if not in_signal_layers(layer))
-    if stray:
-        misses.append(f"signal wires on {', '.join(stray)}")
+
+    # Wires and patches
+    length, segments, patches, vias, access = {}, 0, 0, 0, 0
+    for (kind, key), (count, total, net) in sorted(design["routing"].items()):
+        if kind == "via":
+            continue
+        if kind == "wire":
+            segments += count
+            length[key] = total / design["scale"]
+            if not in_signal_layers(key):
+                misses.append(f"signal wires on {key}: {count} segments, {length[key]:.3f} um, such as net {net}")
+        else:
+            patches += count
+            if not in_signal_layers(key):
+                misses.append(f"signal patches on {key}: {count}, such as net {net}")
+
+    # A via from M1 lands on a cell pin, so its M1 shape is pin access and only its top layer is routing.
+    for (kind, key), (count, _, net) in sorted(design["routing"].items()):
+        if kind != "via":
+            continue
+        vias += count
+        bottom, top = design["vias"][key]
+        if bottom == PIN_ACCESS_LAYER:
+            access += count
+            bottom = top
+        outside = [layer for layer in dict.fromkeys((bottom, top)) if not in_signal_layers(layer)]
+        if outside:
+            misses.append(f"signal vias {key} on {', '.join(outside)}: {count}, such as net {net}")
+
+    order = sorted(length, key=lambda layer: (layer not in ROUTING_ORDER, layer))
+    wire = ", ".join(f"{layer} {length[layer]:.0f}" for layer in order)
+    print(f"wiring: {len(design['routed'])} of {len(design['nets'])} nets routed, "
+          f"power nets {' '.join(design['power']) or 'none'} not judged")
+    print(f"wire um: {wire or 'none'} ({segments} segments, {patches} patches)")
+    print(f"vias: {vias}, {access} of them from {PIN_ACCESS_LAYER} pin access")
 
 
 def check_chains(design, masters, misses):
@@ -401,14 +572,14 @@ def check_chains(design, masters, misses):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's")
     arguments = parser.parse_args()
     misses = []
     try:
-        masters = read_lef(arguments.lef or [PLATFORM / "lef" / name for name in LEF_FILES])
-        design = read_def(arguments.def_file)
+        masters, vias = read_lef(arguments.lef or [PLATFORM / "lef" / name for name in LEF_FILES])
+        design = read_def(arguments.def_file, vias)
         check_outline(design, masters, misses)
         channels = check_macros(design, masters, misses)
         check_pins(design, channels, misses)
