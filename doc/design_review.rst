@@ -292,5 +292,5 @@ The change after release 1.0, in which bit 31 of a field's last data word carrie
    * - E8
      - The released case framing sets bits 31:24 of an LSIG's last word as unused bits (0xA5). Under the change that word fails its check, so the case's expected passes no longer hold for the changed design.
      - minor
-     - The changed bench replays the case verdict in place of framing: the same sequence with bit 31 clear in that word, and failed fields between real passes. The released bench and case are unchanged.
+     - The changed bench replays the case verdict in place of framing: the same sequence with bit 31 clear in that word, and failed fields between real passes. The case framing left the tree once the change was folded into the source.
      - ``vectors`` (case verdict)

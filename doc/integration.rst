@@ -6,34 +6,32 @@ clocked by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places tw
 These notes give what the SoC needs to place, supply, route over, time and test the block. Ports and their
 protocols are in the interface document (Eyre-DDCE interface).
 
-The design is the routed database of commit f48fb99 (``build/eyre_ddce/6_final.odb``). Its whole sign-off is
-run 018 (Sign-off of the closure design), and run 019 (Sign-off from a clean checkout) rebuilt it from a
-clean checkout with identical figures. Each figure below names the run that made it. Where no run record
-holds a figure, we name the make target that printed it on that database.
+The design is the folded source of commit 70ebf1c, which holds release 1.1's function and is built in full
+from synthesis (``build/eyre_ddce/6_final.odb``). Its whole sign-off and own checks are run 025 (Folded
+source). Most figures below were measured on release 1.0 (runs 018 to 022), whose floorplan, pins, grid and
+flow are the same, and each names its run. Run 025 gave the same or more margin at every target but the
+reset assertion (see Resets), and its figures are in the README's table. Where no run record holds a
+figure, we name the make target that printed it.
 
 Release 1.1
 -----------
 
-Release 1.1 adds the decoder's check verdict. It was made as an ECO on the routed database of release 1.0
-(Eyre-DDCE implementation, Functional ECO), and ``make eco-handoff`` writes its views into ``build/eco/handoff/``
-with the same files as below. For the SoC:
+Release 1.1 added the decoder's check verdict. It was made as an ECO on the routed database of release 1.0,
+and its views come from ``make eco-handoff`` at commit 197f044. The current source holds the same function
+and is built without the ECO. For the SoC:
 
 - The SIG decoder must drive bit 31 of each field's last data word: 1 when the field failed its check, else
   0. A decoder that leaves that bit undefined, as release 1.0 allowed, will have fields discarded at
-  random. The Eyre-DDCE interface of release 1.1 (Registers, Where requests meet) comes with the patched
-  sources that ``make eco-source`` writes.
+  random (Eyre-DDCE interface).
 - ERROR gains DEC_CHECK at bit 4, so software that clears every flag writes 0x1F.
 - Ports, pin shapes, outline, the M8 and M9 straps and the reserved M7 tracks (1,214 of 1,214 free) are
   those of release 1.0.
-- 124 cells were added and 11 removed, in the base layers, with no released cell moved. Masks from the
-  base layers to M7 change where the new cells and their nets lie.
-- Scan chains 0 (clk_cfg, now 176 flops), 37 and 50 (292) and 40 (294) gained the five new flops at their
-  scan input, so the delivered chain list replaces release 1.0's.
-- Sign-off of the ECO database gave the same slack as release 1.0 within 0.1 ps (setup +75.6 ps at SS,
-  hold +8.8 ps at FF, run 023), the same clock figures (29.3 ps of skew at SS), 88.8 mW and 0.63% of IR
-  drop, and every interface group through the views of both modes within 1.3 ps of the routed design.
-
-The rest of these notes gives the figures of release 1.0, which hold for release 1.1 unless named above.
+- In the ECO database 124 cells were added and 11 removed, in the base layers, with no released cell
+  moved, and scan chains 0 (clk_cfg, 176 flops), 37 and 50 (292) and 40 (294) gained the five new flops at
+  their scan input. The current design is a new placement, whose chain list is delivered with it.
+- Sign-off of the ECO database gave the same slack as release 1.0 within 0.1 ps (run 023), 88.8 mW and
+  0.63% of IR drop, and every interface group through the views of both modes within 1.3 ps of the routed
+  design.
 
 Delivered views
 ---------------
@@ -401,6 +399,28 @@ After either reset ends, the first transfer on that domain's ports is taken in t
 edge of its clock that samples the reset high (Eyre-DDCE interface, Where requests meet). The bench's
 ``reset_core`` and ``reset_cfg`` runs reset each domain alone in mid-traffic, and both passed in run 018.
 
+The assertion reaches the ready outputs through each synchronizer's asynchronous set. ``make reset-assertion``
+times it with the timer's set and clear arcs enabled, which sign-off does not do, one session per corner on
+the routed design of run 025. The arrival counts from the falling edge at the reset pin, and the budget is the
+output's clock period less its output budget, so a reset asserted at a clock edge has lowered ready before
+the SoC's register samples it at the next edge:
+
+=================  ==========  ======  ========  ======  ========
+output             budget, ps  SS, ps  SS slack  FF, ps  FF slack
+=================  ==========  ======  ========  ======  ========
+``est_req_ready``  499         498.2   0.8       280.2   218.8
+``dec_ready``      409         400.6   8.4       226.7   182.3
+``axi_arready``    1,088       211.1   876.9     111.6   976.4
+``axi_awready``    1,088       181.5   906.5     98.2    989.8
+``axi_wready``     1,088       178.6   909.4     96.3    991.7
+=================  ==========  ======  ========  ======  ========
+
+The core paths take about 214 ps at SS from the pin to the synchronizer and the rest through the buffer tree
+of the synchronized reset. With 0.8 ps to spare at SS, a reset that reaches the
+pin later than the clock edge can lower ``est_req_ready`` a cycle late. The constraints' 909 ps reset bound was written for the
+synchronizers, and the timer applies it to these paths only once the set pins are passed, where the AXI
+outputs would read it against 179 ps. The budget above is the one that the interface's promise needs.
+
 Scan
 ----
 
@@ -623,7 +643,7 @@ The views leave out:
   compared. The reset's path inside the block takes 134.8 ps at SS and 70.5 ps at FF of the 909 ps, and the
   SoC should bound the reset's arrival at the pin by the rest (774 ps at SS).
 - the assertion path from each reset pin through its synchronizer's asynchronous set to the ready outputs.
-  The timer does not pass through a set pin, so neither the flat design nor the views time it.
+  The views hold no arc through a set pin. The flat design times it (see Resets).
 - ``scan_en``, which both modes hold constant (see Scan).
 - any timing of the SRAMs but their typical view, widened by 10% at every corner, so arcs through them
   would be estimates. We have not traced whether any port path passes an SRAM.
@@ -650,5 +670,5 @@ Not checked
 - The abstract has not been read by a router at a top level, and it has no antenna figures on its pins.
 - The static IR drop of the block inside the SoC's grid has not been computed. The block's figure assumes an
   ideal supply along every M9 strap (see Power and IR drop).
-- The timing of ``scan_en`` between shift and capture, and the assertion of a reset through to the ready
-  outputs, are not timed (see Scan and Timing views).
+- The timing of ``scan_en`` between shift and capture is not timed (see Scan).
+- The reset assertion to the ready outputs is timed flat only, and no stage of the flow works on it.

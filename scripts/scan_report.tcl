@@ -19,13 +19,15 @@ proc is_hold_buffer {inst} {
 
 # HOLD BUFFERS
 # Repair names its hold buffers hold<N>. A buffer counts as scan when the hold buffers behind it end on an SI
-# pin, and as functional otherwise.
+# pin, and as functional otherwise. Functional ones that end on a macro input are counted apart too.
 set scan 0
 set functional 0
+set into_macros 0
 foreach inst [$block getInsts] {
     if {![is_hold_buffer $inst]} continue
     set pending [list [[driver_of_inst $inst] getNet]]
     set ends_on_scan 0
+    set ends_on_macro 0
     while {[llength $pending] > 0} {
         set net [lindex $pending end]
         set pending [lrange $pending 0 end-1]
@@ -35,10 +37,15 @@ foreach inst [$block getInsts] {
                 lappend pending [[driver_of_inst [$iterm getInst]] getNet]
             } elseif {[[$iterm getMTerm] getName] eq "SI"} {
                 set ends_on_scan 1
+            } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+                set ends_on_macro 1
             }
         }
     }
     incr [expr {$ends_on_scan ? "scan" : "functional"}]
+    if {!$ends_on_scan && $ends_on_macro} {
+        incr into_macros
+    }
 }
 
 # SCAN WIRE
@@ -77,6 +84,7 @@ foreach net [$block getNets] {
 set measure [expr {$routed ? "routed" : "half perimeter"}]
 puts [format "hold buffers: %d on scan paths, %d on functional paths, %d in all" $scan $functional \
     [expr {$scan + $functional}]]
+puts [format "hold buffers into macros: %d of the functional ones" $into_macros]
 puts [format "scan wire: %.0f um on %d nets that end on SI pins (%s)" [expr {$scan_length / $microns}] \
     [dict size $scan_nets] $measure]
 puts [format "scan wire with the hold buffers' nets: %.0f um on %d nets (%s)" [expr {$path_length / $microns}] \
