@@ -36,3 +36,4 @@ eco-1,2146008,6,54,ECO whole sign-off (FAIL: frozen exceptions not yet named; no
 eco-2,e2a57e4,6,54,ECO whole sign-off with --record (PASS),75.64,0.00,8.83,0,0,33799,67280,023-eco-failed-check.rst
 release-1.1-clean,197f044,6,54,make signoff with the release bars from a clean checkout, both releases (PASS),75.64,0.00,8.83,0,0,33799,67280,024-release-1.1-clean-checkout.rst
 folded-1,70ebf1c,6,54,full implementation of the folded source and whole sign-off with --record (PASS),86.90,0.00,8.82,0,0,33525,63798,025-folded-source.rst
+folded-clean,5e75446,6,54,make signoff with the release bars from a clean checkout (PASS),86.90,0.00,8.82,0,0,33525,63798,026-folded-clean-checkout.rst
