@@ -98,6 +98,14 @@ reason = "scan flops are swapped in after the floorplan, stitched after the firs
 [power]
 workload = "test=workload"
 
+# POWER
+# Gated macro clocks leave about 10.8 mW of the 37.3 mW that the macros' views charge on the workload
+# (scripts/macro_activity.py), so the block should come to about 62 mW. The goal adds 3 mW for the gates'
+# own power and a new placement.
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/r4_gate_reset.patch"
