@@ -294,3 +294,38 @@ The change after release 1.0, in which bit 31 of a field's last data word carrie
      - minor
      - The changed bench replays the case verdict in place of framing: the same sequence with bit 31 clear in that word, and failed fields between real passes. The case framing left the tree once the change was folded into the source.
      - ``vectors`` (case verdict)
+
+Gated macro clocks (release 1.2)
+--------------------------------
+
+The change that gates each SRAM's clock on its own enable was reviewed before its RTL, in the same way. The reviewer saw only the specification, the interface and the change, and worked through it an access in the cycle a gate opens, back-to-back reads and writes of one macro, estimate reads during a pass and at the bank switch, scan shift and the first capture after it, each reset alone in mid-traffic and the first access after it, and the enable's timing at the gate against the ICG's and the macros' Liberty views. All functional cases passed, since the gate's enable is the macro's own chip enable and takes effect in the same cycle. The fixes below were settled before the RTL and the flow were written, and the documents carry them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The ICGx1 of the ``clock_gate`` wrapper drives the 25 fF macro clock pin with 154 ps of delay and a 314 ps slew at SS, beyond the macro's 227 ps limit. Fed from the buffer's old branch, the macro is clocked about 120 ps late, and its read paths and input hold lose as much.
+     - serious
+     - The clock stage gives each macro gate the x4 size (61 ps and 84 ps at SS) and counts the gate's delay in the macro's lead. It times each macro once connected and moves a gate whose lead is off by more than 10 ps. The clock report lists each macro's arrival, lead and slew.
+     - ``make clock-report`` (macro table), sign-off slack and electrical
+   * - G2
+     - The change said the enable keeps its budget. At the gate it sets up against a clock earlier by the lead and the gate's delay, 687 ps with the x4 gate against 759 ps at the macro's pin, and the hold figure given was an SS one.
+     - minor
+     - The implementation notes give the enable's budget at the gate with the x4 gate, and its hold at FF.
+     - sign-off slack (setup at SS, hold at FF, the gates' enable pins among the endpoints)
+   * - G3
+     - Held open in reset, the gate takes the synchronized reset into the enable that its latch samples. Its release reaches twelve gates against an early clock, a path that no budget named, and its assertion can land in the latch's window and send a runt edge to the macro. Nothing is gained, since the macros have no reset.
+     - minor
+     - The macro gates have no reset term. During a core reset a macro is clocked only where its enable still asks, and nothing a macro holds is used after the reset.
+     - ``reset_core``, four-state reset simulation, sign-off gatesim
+   * - G4
+     - The added text repeated two sentences of the Memories section, and the wrapper sentence lost the macro names.
+     - minor
+     - Only the new sentences are added, and the macro names stay.
+     - Eyre-DDCE specification, Memories and Structure

@@ -218,7 +218,7 @@ unit                        job
 ``config_crossing``         four-phase handshake carrying weights and clears to the core and status back
 ==========================  ================================================================================
 
-Wrappers keep cells out of the units: ``symbol_buffer_ram`` (fakeram7_256x256), ``estimate_bank_ram`` (fakeram_256x128), ``clock_gate`` (ICG with its test enable on ``scan_en``, held open while its domain is in reset), ``synchronizer`` (two flops) and ``reset_synchronizer``.
+Wrappers keep cells out of the units: ``symbol_buffer_ram`` (fakeram7_256x256 and its clock gate), ``estimate_bank_ram`` (fakeram_256x128 and its clock gate), ``clock_gate`` (ICG with its test enable on ``scan_en``, held open while its domain is in reset where the wrapper's reset input is used), ``synchronizer`` (two flops) and ``reset_synchronizer``.
 
 Pass schedule
   All four chain ports fetch the same words in the same cycles, so the cycles without a fetch are free in all banks at once. Per eight tones a chain fetches the two buffer words of its symbols and two bank words, two fetch cycles, so the pass uses the banks in at most ``LANES / 16`` of its cycles (five in eight at ``LANES`` = 10) and leaves the rest to the read port. The reference regenerator looks up the references of each fetched bank word in the same cycle and hands them on with the data.
@@ -249,6 +249,8 @@ estimate bank, two a chain  fakeram_256x128    8      four tones, ``t / 4``, 16-
 ==========================  =================  =====  ==================================================
 
 The macros are single-port without a write mask. Their read data are only valid in the cycle after a read, so the chain ports register what they keep.
+
+Each macro is clocked through a ``clock_gate`` in its wrapper, enabled by the macro's own chip enable, so the macro sees a clock edge only at the end of a cycle in which it is read or written. A gated macro keeps its read data until its next enabled edge, where an ungated one changed them at every edge, and no logic reads them in any other cycle than the one after a read. The gate's test enable is ``scan_en``, so every macro is clocked in scan shift as before. The gate has no reset term, since the macro has no reset for it to reach, so during a core reset a macro is clocked only in the cycles that its enable still asks for. Nothing that a macro holds is used after a core reset: counts are zero, so the stored estimate is taken as zero, and the present flags are clear, so buffer words read as zero until written.
 
 Sizes and margins
 -----------------
