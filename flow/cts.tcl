@@ -61,17 +61,22 @@ if {$step eq "tree"} {
     set_dont_touch $port_buffers
     puts "Port buffers: [llength $port_buffers] kept"
 
-    # SRAM CLOCK PINS
-    # The tree builder would put the twelve macros on a tree of their own, apart from the registers that
-    # feed them, and hold repair would then pay for the difference. They come off the clock before the tree
-    # is built and hang on the register tree after it.
-    set macro_pins {}
+    # SRAM CLOCK GATES
+    # Each macro is clocked through a gate of its own in its wrapper. The tree builder would put the twelve
+    # gates on a tree of their own, apart from the registers that feed the macros, and hold repair would then
+    # pay for the difference. They come off the clock before the tree is built and hang on the register tree
+    # after it.
+    set macro_gates {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set pin [$inst findITerm clk]
-            lappend macro_pins [list $pin [[$pin getNet] getName]]
-            $pin disconnect
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        set gate_output [driver_of [$pin getNet]]
+        if {$gate_output eq "" || ![is_clock_gate [[$gate_output getInst] getMaster]]} {
+            error "[$inst getName] is not clocked through a clock gate"
         }
+        set gate_clock [[$gate_output getInst] findITerm CLK]
+        lappend macro_gates [list $pin $gate_clock [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
     }
 
     # CLOCK TREE
@@ -83,18 +88,19 @@ if {$step eq "tree"} {
         -max_skew 40 \
         -apply_ndr none
 
-    # Each macro gets a buffer of its own, fed from the net of its branch whose arrival puts the macro's
-    # clock about 70 ps (slow corner) ahead of the mean of the registers. The macros' inputs then meet
-    # their 50 ps hold time with few hold buffers, and their paths keep over 150 ps of setup slack.
+    # Each macro gate stands beside its macro's clock pin and is fed from the net of its branch whose
+    # arrival puts the macro's clock about 70 ps (slow corner) ahead of the mean of the registers. The
+    # macros' inputs then meet their 50 ps hold time with few hold buffers, and their paths keep over 150 ps
+    # of setup slack. A gate of the smallest size would give the 25 fF macro pin a slew of about 300 ps at
+    # the slow corner, beyond the macro's 227 ps limit, so the gates take the x4 size.
     estimate_parasitics -placement
     set macro_lead 70.0
-    set buffer_delay 35.0
-    set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set gate_delay 60.0
+    set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
     set means {}
-    foreach entry $macro_pins {
-        lassign $entry pin net_name
-        set root [$block findNet $net_name]
-        set clock [clock_of_net $root]
+    foreach entry $macro_gates {
+        lassign $entry pin gate_clock net_name
+        set clock [clock_of_net [$block findNet $net_name]]
         if {![dict exists $means $clock]} {
             set latencies {}
             foreach sink [clock_report_sinks $clock] {
@@ -102,11 +108,13 @@ if {$step eq "tree"} {
             }
             dict set means $clock [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
         }
-        set target [expr {[dict get $means $clock] - $macro_lead - $buffer_delay}]
+    }
 
-        # The nearest net of the branch whose arrival is within 15 ps of the target. Beyond that, each ps
-        # of miss weighs as much as 10 um of distance.
+    # The nearest net of the branch whose arrival is within 15 ps of the target. Beyond that, each ps of
+    # miss weighs as much as 10 um of distance.
+    proc macro_clock_source {root clock target pin} {
         lassign [pin_centre $pin] x y
+        set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
         set chosen ""
         set best 1e30
         foreach net [clock_network $root 0] {
@@ -126,21 +134,52 @@ if {$step eq "tree"} {
             }
         }
         if {$chosen eq ""} {
-            error "no net of $net_name to clock [[$pin getInst] getName] from"
+            error "no net of [$root getName] to clock [[$pin getInst] getName] from"
         }
+        return $chosen
+    }
 
-        set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]"
-        set buffer [odb::dbInst_create $block $macro_buffer $name]
-        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $chosen
-        set macro_net [odb::dbNet_create $block "${name}_clk"]
-        $macro_net setSigType CLOCK
-        [$buffer findITerm Y] connect $macro_net
-        $pin connect $macro_net
-        set arrival [clock_report_latency [sta_pin [driver_of $chosen]] $clock slow]
-        puts [format "SRAM clock: %s from %s, %.1f ps from the target" [[$pin getInst] getName] \
-            [$chosen getName] [expr {$arrival - $target}]]
+    set sources {}
+    foreach entry $macro_gates {
+        lassign $entry pin gate_clock net_name
+        set root [$block findNet $net_name]
+        set clock [clock_of_net $root]
+        set target [expr {[dict get $means $clock] - $macro_lead - $gate_delay}]
+        set chosen [macro_clock_source $root $clock $target $pin]
+        lassign [pin_centre $pin] x y
+        set gate [$gate_clock getInst]
+        $gate swapMaster $gate_master
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $chosen
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        lappend sources [list $pin $gate $root $clock $chosen]
+    }
+
+    # The gate's delay depends on its wire to the macro, so each macro is timed once connected and moved
+    # to another net where its lead is off by more than 10 ps.
+    estimate_parasitics -placement
+    foreach entry $sources {
+        lassign $entry pin gate root clock chosen
+        set wanted [expr {[dict get $means $clock] - $macro_lead}]
+        set error [expr {[clock_report_latency [sta_pin $pin] $clock slow] - $wanted}]
+        if {abs($error) > 10.0} {
+            set source_arrival [clock_report_latency [sta_pin [driver_of $chosen]] $clock slow]
+            set moved [macro_clock_source $root $clock [expr {$source_arrival - $error}] $pin]
+            if {$moved ne $chosen} {
+                [$gate findITerm CLK] disconnect
+                [$gate findITerm CLK] connect $moved
+                set chosen $moved
+            }
+        }
+        puts [format "SRAM clock: %s through %s from %s, %.1f ps off the lead at first" [[$pin getInst] getName] \
+            [$gate getName] [$chosen getName] $error]
+    }
+    estimate_parasitics -placement
+    foreach entry $sources {
+        lassign $entry pin gate root clock chosen
+        set lead [expr {[dict get $means $clock] - [clock_report_latency [sta_pin $pin] $clock slow]}]
+        puts [format "SRAM clock: %s %.1f ps ahead of the registers" [[$pin getInst] getName] $lead]
     }
     global_connect
     apply_cell_padding

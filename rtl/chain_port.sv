@@ -55,6 +55,7 @@ module chain_port
 
   symbol_buffer_ram u_buffer (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (buffer_enable),
     .write      (capture_write),
     .address    (buffer_address),
@@ -84,6 +85,7 @@ module chain_port
 
     estimate_bank_ram u_bank (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (enable),
       .write      (write),
       .address    (address),

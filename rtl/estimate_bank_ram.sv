@@ -1,6 +1,7 @@
 // Estimate bank of one receive chain, four tones a word.
 module estimate_bank_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +9,19 @@ module estimate_bank_ram (
   output logic [127:0] read_data
 );
 
+  logic macro_clock;
+
+  // The macro has no reset, so the gate needs no reset term.
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .rst       (1'b0),
+    .gated_clk (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -152,6 +152,44 @@ proc clock_report {file} {
             }
         }
     }
+    # MACRO CLOCKS
+    # Each macro's clock pin and the clock pin of its gate against the mean of the registers, and the slew
+    # at the macro pin, which the macro's view holds to 227 ps.
+    puts $channel ""
+    puts $channel [format "%-52s %-6s %8s %8s %8s %8s" macro corner "gate ps" "pin ps" "lead ps" "slew ps"]
+    foreach cell [get_cells -hierarchical *] {
+        if {![clock_report_is_macro $cell]} continue
+        set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+        if {[llength $pin] != 1} {
+            set pin [get_pins [get_full_name $cell]/clk]
+        }
+        set gate_pin ""
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set driver_cell [get_cells -of_objects $driver]
+            if {[regexp {^ICG} [get_property $driver_cell ref_name]]} {
+                set gate_pin [get_pins [get_full_name $driver_cell]/CLK]
+            }
+        }
+        foreach corner $corners {
+            set latency [clock_report_latency $pin clk_core $corner]
+            set gate_latency none
+            if {$gate_pin ne ""} {
+                set gate_latency [clock_report_latency $gate_pin clk_core $corner]
+            }
+            with_output_to_variable text { report_slews -scene $corner $pin }
+            set slews [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] "\n"] end]]
+            if {$latency eq "" || $gate_latency eq "" || [llength $slews] == 0} {
+                puts $channel "FAIL: no clock arrival or slew at [get_full_name $pin] at $corner"
+                incr failures
+                continue
+            }
+            if {$gate_latency ne "none"} {
+                set gate_latency [format %.1f $gate_latency]
+            }
+            puts $channel [format "%-52s %-6s %8s %8.1f %8.1f %8.1f" [get_full_name $cell] $corner $gate_latency \
+                $latency [expr {[dict get $means clk_core $corner] - $latency}] [tcl::mathfunc::max {*}$slews]]
+        }
+    }
     close $channel
     return $failures
 }
