@@ -8,7 +8,7 @@ PIN_FILE ?= flow/$(DESIGN).pins
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds layout-picture clock-report clock-report-fault scan-report ci-flow \
+.PHONY: synth floorplan place cts route final gds abstract-compare layout-picture clock-report clock-report-fault scan-report ci-flow \
 	equivalence early pins picture FORCE
 .DELETE_ON_ERROR:
 
@@ -220,6 +220,12 @@ HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DES
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+
+# The outline, pins and supply obstructions of the abstract must be those of release 1.1.
+abstract-compare: $(HANDOFF)/$(DESIGN).lef
+	python3 scripts/abstract_summary.py $< > $(HANDOFF)/abstract_summary.txt
+	tail -n +2 tests/cases/abstract_release_1.1.txt | diff -u - $(HANDOFF)/abstract_summary.txt
+	@echo "abstract-compare: outline, pins and supply obstructions as in release 1.1"
 
 $(HANDOFF)/abstract.stamp: FORCE | $(BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)

@@ -119,7 +119,7 @@ power-idle: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN)_idle.toml --only power --out build/signoff-idle
 
 SIGNOFF_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
-	shift-sim-final reset-check handoff abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault \
+	shift-sim-final reset-check handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault \
 	check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion macro-activity power-idle
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
