@@ -53,7 +53,7 @@ ci:
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
 .PHONY: signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
-	trunk-spacing-fault slvt-final shift-sim-final reset-assertion macro-activity power-idle
+	trunk-spacing-fault slvt-final shift-sim-final reset-assertion macro-activity power-groups power-idle
 
 # The floorplan and scan targets again on the last database before routing, which holds the chains as
 # stitched after the clock tree.
@@ -114,11 +114,16 @@ reset-assertion: $(BUILD)/6_final.odb
 macro-activity:
 	python3 scripts/macro_activity.py --build build/macro_activity
 
+# Sign-off's power of the last whole run by cause, from its table of instances.
+power-groups:
+	python3 scripts/power_groups.py $(BUILD)/6_final.v build/signoff/$(DESIGN)/power/instances.tsv \
+	    build/signoff/$(DESIGN)/activity/activity.tcl --top 12
+
 # Sign-off's power over the idle stretch of the workload run, on the final database.
 power-idle: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN)_idle.toml --only power --out build/signoff-idle
 
-SIGNOFF_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
+SIGNOFF_STEPS = gds whole-signoff power-groups check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
 	shift-sim-final reset-check handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault \
 	check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion macro-activity power-idle
 
