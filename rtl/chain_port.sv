@@ -238,37 +238,13 @@ module chain_port
     end
   end
 
-  logic [2:0]       assembly_load;
-  logic [2:0][31:0] assembly_next;
-
-  always_comb begin
-    assembly_load = '0;
-    assembly_next = '0;
+  always_ff @(posedge clk) begin
     for (int position = 0; position < 3; position++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (return_valid[slot] & (return_tone[slot][1:0] == 2'(position))) begin
-          assembly_load[position] = 1'b1;
-          assembly_next[position] = slot_estimate[slot];
+          assembly[position] <= slot_estimate[slot];
         end
       end
-    end
-  end
-
-  // A position loads only in pass cycles that return a tone of it, so it is
-  // clocked only then.
-  for (genvar position = 0; position < 3; position++) begin : g_assembly
-    logic assembly_clock;
-
-    clock_gate u_assembly_gate (
-      .clk       (clk),
-      .enable    (assembly_load[position]),
-      .scan_en   (scan_en),
-      .rst       (rst),
-      .gated_clk (assembly_clock)
-    );
-
-    always_ff @(posedge assembly_clock) begin
-      assembly[position] <= assembly_next[position];
     end
   end
 
