@@ -137,42 +137,92 @@ proc clock_of_net {net} {
 # Nets above the leaf level whose wire runs below M6 further than 1 um from their own pins, where the via
 # stack down to a pin needs it.
 proc trunk_nets_below_m6 {} {
-    set reach [expr {round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    set m6_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
-    set shape [odb::new_dbShape]
-    set shapes [odb::new_dbWireShapeItr]
     set found {}
     foreach net [upper_clock_nets] {
-        set wire [$net getWire]
-        if {$wire == "NULL"} continue
-        set windows {}
-        foreach term [concat [$net getITerms] [$net getBTerms]] {
-            set box [$term getBBox]
-            lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-        }
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} continue
-            set level [[$shape getTechLayer] getRoutingLevel]
-            if {$level == 0 || $level >= $m6_level} continue
-            set box [$shape getBox]
-            set inside 0
-            foreach window $windows {
-                lassign $window x0 y0 x1 y1
-                if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
-                    set inside 1
-                    break
-                }
-            }
-            if {!$inside} {
-                lappend found $net
-                break
-            }
+        if {[llength [trunk_wire_below_m6 $net]] > 0} {
+            lappend found $net
         }
     }
     return $found
 }
+
+# Boxes of a trunk net's wire below M6 further than 1 um from its pins.
+proc trunk_wire_below_m6 {net} {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+        return {}
+    }
+    set reach [expr {round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set m6_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+    set windows {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set found {}
+    set shape [odb::new_dbShape]
+    set shapes [odb::new_dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level == 0 || $level >= $m6_level} continue
+        set box [$shape getBox]
+        set inside 0
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $found
+}
+
+# Trunk wire that keeps to M6 and M7 is marked fixed while the signals are routed, so that the router
+# routes them around it and never moves a trunk net down to make room. The router then holds the signals
+# to the layer's own spacing from it, so each trunk wire on M6 and M7 is also covered by an obstruction
+# that reaches one spacing beyond it, which keeps the signals at the trunk rule's double spacing. Both are
+# taken off again after the routing.
+proc hold_trunk_wires {fixed} {
+    global trunk_obstructions
+    set block [ord::get_db_block]
+    if {!$fixed} {
+        foreach obstruction $trunk_obstructions {
+            odb::dbObstruction_destroy $obstruction
+        }
+        set trunk_obstructions {}
+    }
+    set m6_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+    set shape [odb::new_dbShape]
+    set shapes [odb::new_dbWireShapeItr]
+    set count 0
+    foreach net [upper_clock_nets] {
+        if {[$net getWire] == "NULL"} continue
+        if {$fixed && [llength [trunk_wire_below_m6 $net]] > 0} continue
+        $net setWireType [expr {$fixed ? "FIXED" : "ROUTED"}]
+        incr count
+        if {!$fixed} continue
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            if {[$layer getRoutingLevel] < $m6_level} continue
+            set spacing [$layer getSpacing]
+            set box [$shape getBox]
+            lappend trunk_obstructions [odb::dbObstruction_create $block $layer \
+                [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+        }
+    }
+    return $count
+}
+set trunk_obstructions {}
 
 # Routes the given nets alone. The router routes every net that has pins and no wire, so the pins of all
 # other nets are taken off for the call and put back after it. Cells kept as they stand, such as the port
@@ -265,6 +315,7 @@ proc finish_route {stem} {
     if {[llength $low_nets] > 0} {
         puts "Clock layers: trunk nets still below M6: [lmap net $low_nets { $net getName }]"
     }
+    hold_trunk_wires 0
     detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -check_only
     puts "Antenna violations: [check_antennas -report_file $stem.antenna.rpt]"
 }

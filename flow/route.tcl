@@ -73,6 +73,7 @@ if {$step eq "global"} {
 
 if {$step eq "detail"} {
     # DETAILED ROUTE
+    puts "Clock trunk: [hold_trunk_wires 1] nets held as routed"
     detailed_route -output_drc $results/5_3_detail_route.drc.rpt \
         -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
@@ -121,6 +122,7 @@ foreach net [dict keys $touched] {
 }
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
+puts "Clock trunk: [hold_trunk_wires 1] nets held as routed"
 detailed_route -output_drc $results/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 finish_route $results/5_route
 
