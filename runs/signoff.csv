@@ -3,20 +3,20 @@ eyre_ddce,bench_field_latency_cycles,613
 eyre_ddce,bench_lanes,6
 eyre_ddce,bench_pass_cycles,598
 eyre_ddce,bench_read_latency_cycles,4
-eyre_ddce,cell_area_um2,10763.6
+eyre_ddce,cell_area_um2,10848.1
 eyre_ddce,core_area_um2,60382.2
 eyre_ddce,die_area_um2,60382.2
 eyre_ddce,excepted_endpoints,372
 eyre_ddce,exceptions,14
-eyre_ddce,hold_slack_ns,0.010074
+eyre_ddce,hold_slack_ns,0.01007
 eyre_ddce,lane_cycles_per_pass,3588
 eyre_ddce,max_delays_ns,0.909
 eyre_ddce,period_ns,0.909
-eyre_ddce,power_mw,60.7375
-eyre_ddce,setup_slack_ns,0.078019
-eyre_ddce,synth_cells,55274
-eyre_ddce,timed_endpoints,67076
-eyre_ddce,wire_length_um,554572
+eyre_ddce,power_mw,61.2615
+eyre_ddce,setup_slack_ns,0.090694
+eyre_ddce,synth_cells,56054
+eyre_ddce,timed_endpoints,67052
+eyre_ddce,wire_length_um,554834
 eyre_ddce-eco,bench_field_latency_cycles,613
 eyre_ddce-eco,bench_lanes,6
 eyre_ddce-eco,bench_pass_cycles,598
