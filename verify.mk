@@ -53,7 +53,7 @@ ci:
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
 .PHONY: signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
-	trunk-spacing-fault slvt-final shift-sim-final reset-assertion macro-activity power-groups power-idle
+	trunk-spacing-fault slvt-final shift-sim-final reset-assertion macro-activity macro-activity-fault power-groups power-idle
 
 # The floorplan and scan targets again on the last database before routing, which holds the chains as
 # stitched after the clock tree.
@@ -114,6 +114,18 @@ reset-assertion: $(BUILD)/6_final.odb
 macro-activity:
 	python3 scripts/macro_activity.py --build build/macro_activity
 
+# The count of enabled cycles must refuse a bank that is read in every cycle, which the bench cannot see.
+MACRO_FAULT = build/macro_activity_fault
+
+macro-activity-fault:
+	rm -rf $(MACRO_FAULT) && mkdir -p $(MACRO_FAULT)/src
+	cp -r rtl tb scripts design.json $(MACRO_FAULT)/src/
+	patch -s -d $(MACRO_FAULT)/src -p1 < tests/faults/bank_read_always.patch
+	@python3 $(MACRO_FAULT)/src/scripts/macro_activity.py --build $(MACRO_FAULT)/run > $(MACRO_FAULT)/report.txt 2>&1; \
+	    status=$$?; grep -E "^miss|^MACRO ACTIVITY" $(MACRO_FAULT)/report.txt; \
+	    if [ $$status -ne 1 ] || ! grep -q "^MACRO ACTIVITY FAIL" $(MACRO_FAULT)/report.txt; then \
+	    echo "macro-activity-fault: the count ended with $$status without refusing the planted bank"; exit 1; fi
+
 # Sign-off's power of the last whole run by cause, from its table of instances.
 power-groups:
 	python3 scripts/power_groups.py $(BUILD)/6_final.v build/signoff/$(DESIGN)/power/instances.tsv \
@@ -125,7 +137,7 @@ power-idle: $(BUILD)/6_final.gds
 
 SIGNOFF_STEPS = gds whole-signoff power-groups check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
 	shift-sim-final reset-check handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault \
-	check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion macro-activity power-idle
+	check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion macro-activity macro-activity-fault power-idle
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
 SIGNOFF_FLAGS ?=

@@ -191,6 +191,34 @@ def main():
     if now:
         print(f"macro power from their views: {totals[0]:.2f} mW now, {totals[1]:.2f} mW with gated clocks")
 
+    # ENABLES AGAINST THE TRAFFIC
+    # Each pass reads the 224 words of every buffer and of every published bank and writes 224 words to
+    # every shadow bank, and each estimate response reads one word of a bank of every chain, so a macro
+    # enabled in any other cycle costs power that the bench cannot see.
+    noise_cycles = sum(1 for _, _, _, ports in cycles if ports["noise_valid"])
+    responses = sum(1 for _, _, _, ports in cycles if ports["est_rsp_valid"])
+    if noise_cycles == 0 or noise_cycles % 64:
+        fail(f"{noise_cycles} noise cycles are not whole streams of 64")
+    passes = noise_cycles // 64
+    words = 224 * passes
+    misses = []
+    for chain in range(4):
+        counts = {}
+        for name, macros in (("buffer", [chain]), ("banks", [4 + 2 * chain, 5 + 2 * chain])):
+            bits = sum(1 << macro for macro in macros)
+            counts[name] = (sum(bin(enable & ~write & bits).count("1") for _, enable, write, _ in cycles),
+                            sum(bin(enable & write & bits).count("1") for _, enable, write, _ in cycles))
+        expected = {"buffer": (words, None), "banks": (words + responses, words)}
+        for name, (reads, writes) in counts.items():
+            want_reads, want_writes = expected[name]
+            if reads != want_reads or (want_writes is not None and writes != want_writes):
+                misses.append(f"chain {chain} {name}: {reads} reads and {writes} writes, expected {want_reads} "
+                              f"reads" + (f" and {want_writes} writes" if want_writes is not None else ""))
+    print(f"\n{passes} passes and {responses} estimate responses: each buffer read {words} times, each chain's "
+          f"banks read {words + responses} and written {words} times")
+    for miss in misses:
+        print(f"miss: {miss}")
+
     # IDLE STRETCHES
     windows = {}
     for name, quiet in (("packet_free", packet_free), ("idle", idle)):
@@ -208,6 +236,10 @@ def main():
     if arguments.json:
         Path(arguments.json).write_text(json.dumps({"cycles": count, "run_ns": run_ns, "macros": rows,
                                                     "windows": windows}, indent=1) + "\n")
+    if misses:
+        print(f"MACRO ACTIVITY FAIL: {len(misses)} misses")
+        sys.exit(1)
+    print("MACRO ACTIVITY PASS")
 
 
 if __name__ == "__main__":
