@@ -6,12 +6,34 @@ clocked by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places tw
 These notes give what the SoC needs to place, supply, route over, time and test the block. Ports and their
 protocols are in the interface document (Eyre-DDCE interface).
 
-The design is the folded source of commit 70ebf1c, which holds release 1.1's function and is built in full
-from synthesis (``build/eyre_ddce/6_final.odb``). Its whole sign-off and own checks are run 025 (Folded
-source). Most figures below were measured on release 1.0 (runs 018 to 022), whose floorplan, pins, grid and
-flow are the same, and each names its run. Run 025 gave the same or more margin at every target but the
-reset assertion (see Resets), and its figures are in the README's table. Where no run record holds a
-figure, we name the make target that printed it.
+The design is release 1.2 (``build/eyre_ddce/6_final.odb``): release 1.1's function with the SRAM clocks
+gated, built in full from synthesis. Its whole sign-off and own checks are run 027 (Release 1.2). Most
+figures below were measured on release 1.0 (runs 018 to 022), whose floorplan, pins, grid and flow are
+the same, and each names its run. What release 1.2 changes for the SoC is listed first. Where no run record
+holds a figure, we name the make target that printed it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a drop-in for release 1.1. The ports, pin shapes, pin order, outline, symmetry and the M8
+and M9 obstructions of its abstract are those of release 1.1 (``make abstract-compare`` prints the same
+summary for both), and the reserved M7 tracks stay free (1,214 of 1,214). The constraints and the port
+budgets are unchanged. For the SoC:
+
+- Power on the workload falls from 88.7 mW to 61.3 mW (TT, run 027), of which 36.0 mW is still
+  the specification's assumed macro power. Over the idle tail of the workload run, with no packet and no
+  read, it falls from 80.2 mW to 44.4 mW. See Power and IR drop for the parts.
+- The static IR drop is 0.57% on the worse rail, against 0.51% in run 025. The worst point is a clock
+  buffer beside the east buffer column in both, and the cells around it set the figure more than the
+  block's total.
+- Each SRAM is clocked through a clock gate (ICGx4) beside its clock pin, enabled by the macro's own enable,
+  with ``scan_en`` as its test enable. In scan shift every macro is clocked as before. The tree gives each
+  macro's clock a lead of 51 to 82 ps over the registers' mean at SS. The clock pins of the block and their
+  insertion delay (295 to 329 ps at SS, 180 to 199 ps at FF) are described under Clocks.
+- The timing views of both modes are rebuilt, and every interface group through them lies within
+  1.4 ps of the routed design (run 027). The block's worst slacks are +90.7 ps of setup at SS and
+  +10.1 ps of hold at FF.
+- The routed design is new, so the chain list (``eyre_ddce.scan_chains.txt``) is delivered with it.
 
 Release 1.1
 -----------
@@ -298,23 +320,26 @@ Clocks
 ------
 
 ``clk_core`` enters at y = 97.212 um on the east edge and ``clk_cfg`` at y = 191.772 um (pin centres, in R0).
-Each has a tree of LVT buffers. The SRAM clock pins hang on the register tree. The clock report measures
-from each clock port, driven by the constraints' port driver, to the register clock pins. The flow's final
-stage writes it as ``build/eyre_ddce/6_final.clock.txt``, and ``make clock-report`` printed the same table on
-the final database in run 018 (whose record gives the SS row of ``clk_core``):
+Each has a tree of LVT buffers. Each SRAM is clocked through its own clock gate (ICGx4), which stands
+beside the macro's clock pin and hangs on the register tree so that the macro is clocked 51 to 82 ps ahead
+of the registers' mean at SS. The clock report measures from each clock port, driven by the constraints'
+port driver, to the register clock pins. The flow's final stage writes it as
+``build/eyre_ddce/6_final.clock.txt``, and ``make clock-report`` printed the same table on the final
+database of release 1.2 in run 027:
 
 ========  ======  =====  ==================  ==============  ========
 clock     corner  sinks  insertion, ps       mean, ps        skew, ps
 ========  ======  =====  ==================  ==============  ========
-clk_core  slow    15437  284.3 to 313.6      297.9           29.3
-clk_core  fast    15437  167.1 to 187.9      177.5           20.8
-clk_cfg   slow    177    83.3 to 85.9        84.2            2.6
-clk_cfg   fast    177    47.8 to 49.4        48.6            1.6
+clk_core  slow    15441  294.6 to 329.1      312.3           34.6
+clk_core  fast    15441  179.8 to 198.6      187.4           18.8
+clk_cfg   slow    178    86.3 to 88.6        87.4            2.3
+clk_cfg   fast    178    49.5 to 51.7        50.5            2.2
 ========  ======  =====  ==================  ==============  ========
 
 The targets are 80 ps of skew and 350 ps of insertion delay. The timing views carry the tree as their clock
 tree paths, from an ideal edge at the pin (see Timing views). At zero input transition the functional views
-that ``make handoff`` wrote from the final database read, in ps (run 020, the shift views give the same):
+that ``make handoff`` wrote from release 1.0's final database read, in ps (run 020, the shift views give the
+same; release 1.2's tree is about 15 ps longer at SS):
 
 ========  ============  ============  ============
 clock     slow          typical       fast
@@ -401,23 +426,24 @@ edge of its clock that samples the reset high (Eyre-DDCE interface, Where reques
 
 The assertion reaches the ready outputs through each synchronizer's asynchronous set. ``make reset-assertion``
 times it with the timer's set and clear arcs enabled, which sign-off does not do, one session per corner on
-the routed design of run 025. The arrival counts from the falling edge at the reset pin, and the budget is the
+the routed design of release 1.2 (run 027). The arrival counts from the falling edge at the reset pin, and the budget is the
 output's clock period less its output budget, so a reset asserted at a clock edge has lowered ready before
 the SoC's register samples it at the next edge:
 
 =================  ==========  ======  ========  ======  ========
 output             budget, ps  SS, ps  SS slack  FF, ps  FF slack
 =================  ==========  ======  ========  ======  ========
-``est_req_ready``  499         498.2   0.8       280.2   218.8
-``dec_ready``      409         400.6   8.4       226.7   182.3
-``axi_arready``    1,088       211.1   876.9     111.6   976.4
-``axi_awready``    1,088       181.5   906.5     98.2    989.8
-``axi_wready``     1,088       178.6   909.4     96.3    991.7
+``est_req_ready``  499         459.4   39.6      260.9   238.1
+``dec_ready``      409         345.3   63.7      197.8   211.2
+``axi_arready``    1,088       233.4   854.6     122.3   965.7
+``axi_awready``    1,088       200.5   887.5     106.7   981.3
+``axi_wready``     1,088       196.1   891.9     102.8   985.2
 =================  ==========  ======  ========  ======  ========
 
-The core paths take about 214 ps at SS from the pin to the synchronizer and the rest through the buffer tree
-of the synchronized reset. With 0.8 ps to spare at SS, a reset that reaches the
-pin later than the clock edge can lower ``est_req_ready`` a cycle late. The constraints' 909 ps reset bound was written for the
+The core paths take about 165 ps at SS from the pin to the synchronizer and the rest through the buffer tree
+of the synchronized reset. No stage of the flow works on them, so their margin follows the placement: the
+build of run 025 kept only 0.8 ps for ``est_req_ready`` at SS, where a reset that reaches the pin later
+than the clock edge can lower it a cycle late. The constraints' 909 ps reset bound was written for the
 synchronizers, and the timer applies it to these paths only once the set pins are passed, where the AXI
 outputs would read it against 179 ps. The budget above is the one that the interface's promise needs.
 
@@ -516,35 +542,43 @@ No test patterns were generated, so neither the capture cycle nor the fault cove
 Power and IR drop
 -----------------
 
-Sign-off's power check in run 018 gives 88.7 mW on the bench's workload run (``test=workload``, the
-``[power]`` workload of the sign-off configuration). That run streams four packets in 26.1 us, three on all
-896 tones and one on 448, with estimate reads between them. The configuration names no mode or corner for
-power, so the check takes the first mode, ``func``, and the typical corner, TT at 0.70 V and 25 C, with
-``clk_core`` at 909 ps and ``clk_cfg`` at 1,819 ps. Its activity comes from a simulation without cell delays,
-so glitch power is left out.
+Sign-off's power check in run 027 gives 61.3 mW for release 1.2 on the bench's workload run
+(``test=workload``, the ``[power]`` workload of the sign-off configuration), against 88.7 mW before the
+SRAM clocks were gated (run 025). That run streams four packets in 26.1 us, three on all 896 tones and one on
+448, with estimate reads between them. The configuration names no mode or corner for power, so the check
+takes the first mode, ``func``, and the typical corner, TT at 0.70 V and 25 C, with ``clk_core`` at 909 ps
+and ``clk_cfg`` at 1,819 ps. Its activity comes from a simulation without cell delays, so glitch power is
+left out. ``make power-idle`` runs the same check over the run's idle tail (from 25,660 ns to its end, 483
+cycles with no packet in flight and no estimate read), through ``signoff/eyre_ddce_idle.toml``, which
+only moves the window.
 
-===============================================================  =======
-part                                                             mW
-===============================================================  =======
-standard cells (clock 3.8, sequential 7.9, combinational 3.8)    15.5
-SRAMs, from their typical Liberty views on the workload          37.3
-SRAMs, assumed by the specification (4 x 4.0 and 8 x 2.5)        36.0
-total                                                            88.7
-===============================================================  =======
+===============================================================  ==========  ==========  ==========  ==========
+part, mW                                                         workload    workload    idle        idle
+                                                                 before      1.2         before      1.2
+===============================================================  ==========  ==========  ==========  ==========
+SRAMs, from their typical Liberty views                          37.3        10.7        37.1        1.5
+SRAMs, assumed by the specification (4 x 4.0 and 8 x 2.5)        36.0        36.0        36.0        36.0
+clock tree and clock gates                                       4.0         3.6         2.8         2.4
+registers                                                        7.9         7.8         4.3         4.3
+other logic                                                      3.6         3.2         0.1         0.1
+total                                                            88.7        61.3        80.2        44.4
+of which leakage                                                 1.6         1.6         1.7         1.7
+===============================================================  ==========  ==========  ==========  ==========
 
 The specification assumes 4 mW for each 256x256 macro and 2.5 mW for each 256x128 macro. Sign-off adds
 these figures to each instance on top of what its Liberty view gives, so the 73.3 mW in the SRAMs counts
 both.
 
-At that power the static IR drop of run 018 is 4.44 mV on ``VSS`` and 4.43 mV on ``VDD``, 0.63% of 0.70 V
-on the worse rail against the specification's 2.5% per rail. Both worst points lie at the clock buffer
-``clkbuf_leaf_7_clk_core``, at x = 244.6 um and y = 59.1 to 59.4 um. The sign-off configuration sets no
+At that power the static IR drop of run 027 is 3.98 mV, 0.57% of 0.70 V on the worse rail against the
+specification's 2.5% per rail (run 025: 0.51%, release 1.0: 0.63%). The worst point lies at a clock buffer
+beside the east buffer column, at x = 244.6 um, in each of these builds, so the cells around it set the
+figure more than the block's total. The sign-off configuration sets no
 ``power.sources``, so sign-off feeds each net as an ideal supply over all 29 of its M9 pin shapes. The
 figure is therefore the drop inside the block, from its M9 straps down to the cells.
 
 In the SoC the block's drop adds to that of the SoC's grid up to the block's M9 straps, so the 2.5% per rail
-is shared between the two levels. The block uses 0.63% (4.44 mV of 17.5 mV at 0.70 V), which leaves the
-SoC's grid 1.87% (13.1 mV) at each copy of the block. At 0.70 V the block's 88.7 mW is about 127 mA on each
+is shared between the two levels. The block uses 0.57% (3.98 mV of 17.5 mV at 0.70 V), which leaves the
+SoC's grid 1.93% (13.5 mV) at each copy of the block. At 0.70 V the block's 61.3 mW is about 88 mA on each
 rail. The combined drop is for the SoC to compute (see Not checked).
 
 Figures that are estimates

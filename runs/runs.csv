@@ -37,3 +37,6 @@ eco-2,e2a57e4,6,54,ECO whole sign-off with --record (PASS),75.64,0.00,8.83,0,0,3
 release-1.1-clean,197f044,6,54,make signoff with the release bars from a clean checkout, both releases (PASS),75.64,0.00,8.83,0,0,33799,67280,024-release-1.1-clean-checkout.rst
 folded-1,70ebf1c,6,54,full implementation of the folded source and whole sign-off with --record (PASS),86.90,0.00,8.82,0,0,33525,63798,025-folded-source.rst
 folded-clean,5e75446,6,54,make signoff with the release bars from a clean checkout (PASS),86.90,0.00,8.82,0,0,33525,63798,026-folded-clean-checkout.rst
+gated-power,fa4dbe7,6,54,power check alone on the first gated build (61.26 mW; not a release),,,,0,0,33369,62078,027-gated-macro-clocks.rst
+gated-assembly,9a908da,6,54,whole sign-off with --record (PASS; own manufacturability check FAIL: 2.392 um of trunk wire below M6),78.02,0.00,10.07,0,0,33284,61472,027-gated-macro-clocks.rst
+release-1.2,569aca7,6,54,whole sign-off with --record (PASS; power 61.26 mW against the 65 mW goal),90.69,0.00,10.07,0,0,33369,62075,027-gated-macro-clocks.rst
