@@ -1,7 +1,7 @@
 Eyre-DDCE integration notes
 ===========================
 
-``eyre_ddce`` is one flat hard macro in ASAP7 with about 67,000 standard cells and twelve SRAM macros,
+``eyre_ddce`` is one flat hard macro in ASAP7 with about 62,000 standard cells and twelve SRAM macros,
 clocked by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places two copies, one for each radio.
 These notes give what the SoC needs to place, supply, route over, time and test the block. Ports and their
 protocols are in the interface document (Eyre-DDCE interface).
@@ -450,23 +450,25 @@ outputs would read it against 179 ps. The budget above is the one that the inter
 Scan
 ----
 
-Every register but the four reset synchronizer flops is a scan flop, 15,610 of the 15,614 registers that
-run 018's sign-off counted, and every scan flop sits on one of 54 chains. Chain i runs from ``scan_in[i]`` to
+Every register but the four reset synchronizer flops is a scan flop, 15,615 of the 15,619 registers of
+release 1.2, and every scan flop sits on one of 54 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` puts every scan flop in shift and holds every clock gate open through its test
-enable. Each chain holds flops of one clock domain only:
+enable, the twelve SRAM gates among them. Each chain holds flops of one clock domain only:
 
 ==========  ======  ==========================  =========================================  ======
 domain      chains  ports                       flops per chain                            flops
 ==========  ======  ==========================  =========================================  ======
-clk_cfg     1       ``scan_in[0]``,             175                                        175
+clk_cfg     1       ``scan_in[0]``,             176                                        176
                     ``scan_out[0]``
-clk_core    53      ``scan_in[53:1]``,          291 in 41 chains, 292 in chains 5, 9, 14,  15,435
-                    ``scan_out[53:1]``          18, 23, 27, 31, 36, 40, 45, 49 and 53
-all         54                                  longest 292                                15,610
+clk_core    53      ``scan_in[53:1]``,          291 in 37 chains, 292 in chains 4, 7, 10,  15,439
+                    ``scan_out[53:1]``          14, 17, 20, 24, 27, 30, 34, 37, 40, 44,
+                                                47, 50 and 53
+all         54                                  longest 292                                15,615
 ==========  ======  ==========================  =========================================  ======
 
-The counts come from ``build/eyre_ddce/4_cts_tree.scan_chains.txt`` of the final database (run 018), which
-lists every flop by chain and position from ``scan_in``, with its domain, instance and inversion. The clock
+The counts come from ``build/eyre_ddce/4_cts_tree.scan_chains.txt`` of release 1.2's final database
+(run 027), which lists every flop by chain and position from ``scan_in``, with its domain, instance and
+inversion. The clock
 tree stage stitched the chains again by clock leaf and wrote this list (run 015, Scan chains stitched again
 after the clock tree). The list that placement wrote, ``scan_chains.txt``, has the same chain lengths in
 another order and does not fit the routed netlist.
@@ -485,8 +487,8 @@ output (``flow/scan_swap.tcl``), so only the chain sees the inversion. Counting 
 ``scan_in`` in a chain of L flops, the tester sees:
 
 - A bit shifted in is held by the flop at position p inverted when p is odd.
-- ``scan_out`` repeats ``scan_in`` L shift cycles later, inverted when L is odd. The ``clk_cfg`` chain and
-  the 41 ``clk_core`` chains of 291 flops invert, the 12 chains of 292 do not.
+- ``scan_out`` repeats ``scan_in`` L shift cycles later, inverted when L is odd. The 37 ``clk_core`` chains
+  of 291 flops invert, the 16 chains of 292 and the ``clk_cfg`` chain of 176 do not.
 - The value that position p captured appears at ``scan_out`` after L - 1 - p shift cycles, inverted when
   L - p is odd.
 
@@ -587,14 +589,16 @@ Figures that are estimates
 The SRAM macros have a typical timing and power view only and no layout in the kit. These figures rest on
 those views and are estimates:
 
-- setup and hold slack on paths into and out of the twelve SRAMs (run 018), timed at every corner with the
-  typical view widened by the 10% derate of the constraints
+- setup and hold slack on paths into and out of the twelve SRAMs (runs 018 and 027), timed at every corner
+  with the typical view widened by the 10% derate of the constraints
 - the arcs of the timing views that pass through the SRAMs (see Timing views)
-- the clock of each SRAM about 70 ps ahead of the registers, which their typical setup slack allowed (run 007,
-  Clock tree and hold repair)
-- the hold buffers in front of SRAM inputs, which pad the typical view's hold time (30 in run 007 on an
-  earlier design, not counted apart since, and now among the 5,894 functional hold buffers of run 018)
-- the 73.3 mW in the SRAMs, and with it the 88.7 mW on the workload and the IR drop of 0.63% (run 018)
+- the clock of each SRAM 51 to 82 ps ahead of the registers in release 1.2, which their typical setup slack
+  allows (run 027)
+- the hold buffers in front of SRAM inputs, which pad the typical view's hold time (41 in release 1.2, 458
+  in release 1.0, counted by ``make scan-report``)
+- the power in the SRAMs (46.7 mW in release 1.2, 73.3 mW before), and with it the block's power on the
+  workload and on its idle tail and the IR drop (runs 018 and 027); the saving of release 1.2 is the
+  views' clock-pin energy
 - DRC and LVS of run 018, which see each SRAM only as the pins and obstructions of its LEF, since the GDS
   holds empty SRAM cells
 
