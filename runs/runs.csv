@@ -40,3 +40,4 @@ folded-clean,5e75446,6,54,make signoff with the release bars from a clean checko
 gated-power,fa4dbe7,6,54,power check alone on the first gated build (61.26 mW; not a release),,,,0,0,33369,62078,027-gated-macro-clocks.rst
 gated-assembly,9a908da,6,54,whole sign-off with --record (PASS; own manufacturability check FAIL: 2.392 um of trunk wire below M6),78.02,0.00,10.07,0,0,33284,61472,027-gated-macro-clocks.rst
 release-1.2,569aca7,6,54,whole sign-off with --record (PASS; power 61.26 mW against the 65 mW goal),90.69,0.00,10.07,0,0,33369,62075,027-gated-macro-clocks.rst
+release-1.2-clean,d51c713,6,54,make signoff with the release bars from a clean checkout (PASS),90.69,0.00,10.07,0,0,33369,62075,028-release-1.2-clean-checkout.rst

@@ -8,7 +8,7 @@ The layout of release 1.2 (`make layout-picture`, `flow/picture.tcl`): SRAM macr
 
 ## Targets and results
 
-Release 1.2 is the design of commit 569aca7, built by `make gds` and judged by `signoff run signoff/eyre_ddce.toml --record` with **SIGNOFF PASS** and by the own checks of `make signoff`, which all passed (runs/027-gated-macro-clocks.rst). The column before it is the same function without the gated SRAM clocks, built the same way at commit 70ebf1c (run 025). Release 1.1 (run 023) gave the figures of release 1.0 within 0.1 ps. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Release 1.2 is commit d51c713, the design of commit 569aca7 with its documents (later commits change documents, tool notes and records only). `make gds` builds it, and `signoff run signoff/eyre_ddce.toml --record` judged it with **SIGNOFF PASS** and the own checks of `make signoff` all passed (runs/027-gated-macro-clocks.rst). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of d51c713 rebuilt it with SIGNOFF PASS, the release bars and the same figures, and all 23 of its steps passed (runs/028-release-1.2-clean-checkout.rst). The column before it is the same function without the gated SRAM clocks, built the same way at commit 70ebf1c (run 025). Release 1.1 (run 023) gave the figures of release 1.0 within 0.1 ps. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | release 1.2 (run 027) | before the gating (run 025) | release 1.1 (run 023) | source |
 | --- | --- | --- | --- | --- | --- |
@@ -46,7 +46,7 @@ Each release is rebuilt and signed off from a clean checkout of its own commit w
 | --- | --- | --- | --- |
 | 1.0 | cdf77fe (design of f48fb99) | the first design, built by `make gds` | `git checkout cdf77fe && make signoff SIGNOFF_FLAGS=--release` (runs/022) |
 | 1.1 | 197f044 | the decoder's check verdict, made as an ECO on release 1.0's routed database (`make eco`, views by `make eco-handoff` in `build/eco/handoff/`) | `git checkout 197f044 && make signoff SIGNOFF_FLAGS=--release`, which builds release 1.0 and then the ECO (runs/024) |
-| 1.2 | the current commit (design of 569aca7) | release 1.1's function with gated SRAM clocks, a full implementation and a drop-in for release 1.1 | `make signoff SIGNOFF_FLAGS=--release` at the current commit |
+| 1.2 | d51c713 (design of 569aca7) | release 1.1's function with gated SRAM clocks, a full implementation and a drop-in for release 1.1 | `git checkout d51c713 && make signoff SIGNOFF_FLAGS=--release` (runs/028) |
 
 At release 1.2, `make handoff` writes the views into `build/handoff/` from the final database:
 
@@ -67,7 +67,7 @@ The RTL was frozen at commit e75b9cc. It changed since at commit 0cbbd78, to rem
 
 Closed:
 
-- release 1.2: the macro clocks gated, reviewed before the RTL (doc/design_review.rst, G1 to G4), power 61.3 mW on the workload against the 65 mW goal set from the measured enable shares before the implementation, the whole sign-off with SIGNOFF PASS (runs/027), and its own checks, 21 of 21 (runs/027)
+- release 1.2: the macro clocks gated, reviewed before the RTL (doc/design_review.rst, G1 to G4), power 61.3 mW on the workload against the 65 mW goal set from the measured enable shares before the implementation, the whole sign-off with SIGNOFF PASS (runs/027), and its own checks, 21 of 21 (runs/027), and from a clean checkout with the release bars, 23 of 23 steps (runs/028)
 - the source at release 1.1's function: specification, interface, model, case generator, RTL and testbench, with the testbench equal to the locked copy; the committed cases are what the generator writes (`make cases`), and the release 1.0 case framing is gone (runs/025, and from a clean checkout runs/026)
 - the own checks on the routed design: manufacturability with its four figures, SLVT share, clock report with each macro's lead and slew, shift simulation of every chain, four-state reset simulation, floorplan and scan targets after placement, after the tree and on the routed DEF, the reserved tracks in the abstract, the abstract against release 1.1's, the timing views against the flat timing, the reset assertion through the synchronizers' set pins, the macros' enabled cycles against the traffic, and the faults planted for the clock report, the abstract, the trunk spacing, the views, the floorplan check (a turned bank, a signal wire on M8) and the enable count (a bank read in every cycle)
 - the clock trunk held on M6 and M7 at double spacing while the signals are routed (runs/027)
