@@ -6,11 +6,11 @@ clocked by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places tw
 These notes give what the SoC needs to place, supply, route over, time and test the block. Ports and their
 protocols are in the interface document (Eyre-DDCE interface).
 
-The design is release 1.2 (``build/eyre_ddce/6_final.odb``): release 1.1's function with the SRAM clocks
-gated, built in full from synthesis. Its whole sign-off and own checks are run 027 (Release 1.2). Most
-figures below were measured on release 1.0 (runs 018 to 022), whose floorplan, pins, grid and flow are
-the same, and each names its run. What release 1.2 changes for the SoC is listed first. Where no run record
-holds a figure, we name the make target that printed it.
+The design is release 1.2, commit d51c713 (``build/eyre_ddce/6_final.odb``): release 1.1's function with the
+SRAM clocks gated, built in full from synthesis. Its whole sign-off and own checks are run 027 (Release 1.2),
+and run 028 rebuilt it from a clean checkout. Most figures below were measured on release 1.0 (runs 018 to
+022), whose floorplan, pins, grid and flow are the same, and each names its run. What release 1.2 changes for
+the SoC is listed first. Where no run record holds a figure, we name the make target that printed it.
 
 Release 1.2
 -----------
