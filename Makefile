@@ -1,5 +1,17 @@
 DESIGN = eyre_ddce
-BUILD ?= build/$(DESIGN)
+
+# SPEED GRADES
+# One source builds the block at 1,100 and at 1,250 MHz. The grade sets the core period and its interface
+# budgets in the constraints, and picks the sign-off configuration and the build folders.
+SPEED_GRADE ?= 1100
+export SPEED_GRADE
+ifeq ($(filter $(SPEED_GRADE),1100 1250),)
+$(error SPEED_GRADE must be 1100 or 1250)
+endif
+GRADES = 1100 1250
+CONFIG = $(DESIGN)$(if $(filter 1250,$(SPEED_GRADE)),_1250)
+CORE_PERIOD_NS = $(if $(filter 1250,$(SPEED_GRADE)),0.8,0.909)
+BUILD ?= build/$(CONFIG)
 RESULTS = $(abspath $(BUILD))
 RTL_FILES ?= rtl/ddce_pkg.sv $(filter-out rtl/ddce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LANES ?=
@@ -25,7 +37,7 @@ gds: $(BUILD)/6_final.gds
 # rewritten only when that hash differs, and the stage depends on its stamp alone.
 define stamp
 	@mkdir -p $(BUILD)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(2) grade $(SPEED_GRADE)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -73,7 +85,8 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 
 # CLOCK TREE AND REPAIR
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/rules.tcl flow/clock_nets.tcl flow/reports.tcl \
-	flow/scan_stitch.tcl flow/scan_restitch.tcl scripts/clock_report.tcl constraints/func.sdc tools/tools.mk
+	flow/scan_stitch.tcl flow/scan_restitch.tcl scripts/clock_report.tcl constraints/func.sdc \
+	tools/tools.mk
 
 $(BUILD)/4_cts_tree.stamp: FORCE | $(BUILD)/3_place.odb
 	$(call stamp,$(BUILD)/3_place.odb $(CTS_INPUTS))
@@ -181,7 +194,7 @@ equivalence: ci-flow
 
 # EARLY SIGN-OFF
 early: $(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def
 
 # PICTURE
 picture: $(BUILD)/3_place.odb
@@ -204,7 +217,7 @@ include verify.mk
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints, timing views and the rule report for chip integration, from the
 # final database into a folder of their own. Each timing view is written in a session with its corner alone.
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(if $(filter 1250,$(SPEED_GRADE)),_1250)
 HANDOFF_RESULTS = $(abspath $(HANDOFF))
 HANDOFF_CORNERS = slow typical fast
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -300,9 +313,11 @@ view-check-fault: $(HANDOFF)/check/func.fast.txt $(BUILD)/4_cts.odb
 	    if [ $$status -ne 1 ] || ! grep -q "^VIEW CHECK FAIL" $(HANDOFF)/fault/check.log; then \
 	    echo "view-check-fault: the check ended with $$status and did not refuse the view"; exit 1; fi
 
+# The delivered constraints hold the grade of the views beside them.
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	sed 's/^set grade .*/set grade $(SPEED_GRADE)/' $< > $@
+	grep -q '^set grade $(SPEED_GRADE)$$' $@
 
 $(HANDOFF)/$(DESIGN).pins: $(PIN_FILE)
 	@mkdir -p $(HANDOFF)

@@ -5,7 +5,7 @@ model-test:
 	python3 tests/test_model.py
 
 bench:
-	sh tb/run_bench.sh
+	PERIOD_NS=$(CORE_PERIOD_NS) BUILD_DIR=$(CURDIR)/build/tb/$(CONFIG) sh tb/run_bench.sh
 
 reset-check:
 	sh $(RESET_CHECK)
@@ -25,7 +25,7 @@ shift-sim: $(BUILD)/3_place.odb
 
 # Sign-off's constraint and tap checks on the globally placed design.
 early-global: $(BUILD)/3_place_global.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place_global.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place_global.def
 
 # Every committed case must be what the generator writes, and no other case may stand beside them.
 cases:
@@ -35,17 +35,19 @@ cases:
 	@echo "cases: $$(ls build/cases/*.hex | wc -l) case files as committed"
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-function/$(CONFIG)
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = model-test reset-check signoff-function ci-flow equivalence check-floorplan check-rules early-global \
-	cases
+# Each step runs even when an earlier one failed, and the last line counts them. The grade steps run for
+# each speed grade.
+CI_STEPS = model-test reset-check cases
+CI_GRADE_STEPS = signoff-function ci-flow equivalence check-floorplan check-rules early-global
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	@passed=0; failed=0; for step in $(CI_STEPS) $(foreach grade,$(GRADES),$(addprefix $(grade):,$(CI_GRADE_STEPS))); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    case $$step in *:*) grade=$${step%%:*}; target=$${step#*:};; *) grade=$(SPEED_GRADE); target=$$step;; esac; \
+	    if $(MAKE) --no-print-directory SPEED_GRADE=$$grade $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -112,7 +114,7 @@ reset-assertion: $(BUILD)/6_final.odb
 
 # Share of cycles in which each macro is enabled on the workload run, and the run's idle stretches.
 macro-activity:
-	python3 scripts/macro_activity.py --build build/macro_activity
+	python3 scripts/macro_activity.py --build build/macro_activity/$(CONFIG) --period-ns $(CORE_PERIOD_NS)
 
 # The count of enabled cycles must refuse a bank that is read in every cycle, which the bench cannot see.
 MACRO_FAULT = build/macro_activity_fault
@@ -128,27 +130,30 @@ macro-activity-fault:
 
 # Sign-off's power of the last whole run by cause, from its table of instances.
 power-groups:
-	python3 scripts/power_groups.py $(BUILD)/6_final.v build/signoff/$(DESIGN)/power/instances.tsv \
-	    build/signoff/$(DESIGN)/activity/activity.tcl --top 12
+	python3 scripts/power_groups.py $(BUILD)/6_final.v build/signoff/$(CONFIG)/power/instances.tsv \
+	    build/signoff/$(CONFIG)/activity/activity.tcl --top 12
 
 # Sign-off's power over the idle stretch of the workload run, on the final database.
 power-idle: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN)_idle.toml --only power --out build/signoff-idle
+	signoff run signoff/$(CONFIG)_idle.toml --only power --out build/signoff-idle/$(CONFIG)
 
-SIGNOFF_STEPS = gds whole-signoff power-groups check-floorplan check-floorplan-cts check-rules-final slvt-final clock-report \
-	shift-sim-final reset-check handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault trunk-spacing-fault \
-	check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion macro-activity macro-activity-fault power-idle
+SIGNOFF_STEPS = reset-check macro-activity-fault
+SIGNOFF_GRADE_STEPS = gds whole-signoff power-groups check-floorplan check-floorplan-cts check-rules-final slvt-final \
+	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
+	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion \
+	macro-activity power-idle
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
 SIGNOFF_FLAGS ?=
 
 whole-signoff: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 
 signoff:
-	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	@passed=0; failed=0; for step in $(foreach grade,$(GRADES),$(addprefix $(grade):,$(SIGNOFF_GRADE_STEPS))) $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    case $$step in *:*) grade=$${step%%:*}; target=$${step#*:};; *) grade=$(SPEED_GRADE); target=$$step;; esac; \
+	    if $(MAKE) --no-print-directory SPEED_GRADE=$$grade $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

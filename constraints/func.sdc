@@ -1,7 +1,17 @@
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# SPEED_GRADE (1100 or 1250, in MHz) sets the core period and the budgets of the core interfaces, in ps.
+# The 1,250 MHz budgets are the 1,100 MHz ones times 800/909, rounded up to the next picosecond.
+set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1100}]
+set interface_ps [dict get {
+    1100 {period 909 fft_in 410 est_in 365 est_out 410 dec_in 500 dec_out 500 noise_out 455}
+    1250 {period 800 fft_in 361 est_in 322 est_out 361 dec_in 441 dec_out 441 noise_out 401}
+} $grade]
+set core_period [dict get $interface_ps period]
+
 # CLOCKS
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period 1818 [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -29,23 +39,23 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk_core]
 
 # FFT input
-set_input_delay {*}$core -max 410 [get_ports fft_*]
+set_input_delay {*}$core -max [dict get $interface_ps fft_in] [get_ports fft_*]
 set_input_delay {*}$core -min 0 [get_ports fft_*]
 
 # Estimate read
-set_input_delay {*}$core -max 365 [get_ports {est_req_valid est_req_tone*}]
+set_input_delay {*}$core -max [dict get $interface_ps est_in] [get_ports {est_req_valid est_req_tone*}]
 set_input_delay {*}$core -min 0 [get_ports {est_req_valid est_req_tone*}]
-set_output_delay {*}$core -max 410 [get_ports {est_req_ready est_rsp_*}]
+set_output_delay {*}$core -max [dict get $interface_ps est_out] [get_ports {est_req_ready est_rsp_*}]
 set_output_delay {*}$core -min 0 [get_ports {est_req_ready est_rsp_*}]
 
 # Decoded bits
-set_input_delay {*}$core -max 500 [get_ports {dec_valid dec_first dec_last dec_data*}]
+set_input_delay {*}$core -max [dict get $interface_ps dec_in] [get_ports {dec_valid dec_first dec_last dec_data*}]
 set_input_delay {*}$core -min 0 [get_ports {dec_valid dec_first dec_last dec_data*}]
-set_output_delay {*}$core -max 500 [get_ports dec_ready]
+set_output_delay {*}$core -max [dict get $interface_ps dec_out] [get_ports dec_ready]
 set_output_delay {*}$core -min 0 [get_ports dec_ready]
 
 # Noise
-set_output_delay {*}$core -max 455 [get_ports noise_*]
+set_output_delay {*}$core -max [dict get $interface_ps noise_out] [get_ports noise_*]
 set_output_delay {*}$core -min 0 [get_ports noise_*]
 
 # CLK_CFG INTERFACES
@@ -92,16 +102,16 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # RESETS
 # Both resets are asserted asynchronously and released through their domain's reset synchronizer, so the raw
 # reset only has to arrive within one clk_core period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # Release is timed by the synchronizer, so the raw reset has no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # CROSSINGS
 # The configuration side is asynchronous to the core. Request and acknowledge pass two-flop synchronizers and
 # the holding registers stay still while the other side reads them, so a crossing needs only a bounded arrival.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # The same bound for the status and weight words read by the core.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Likewise from the configuration side.

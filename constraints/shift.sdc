@@ -1,5 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# SPEED_GRADE (1100 or 1250, in MHz) sets the core period and the budgets of the core interfaces, in ps.
+# The 1,250 MHz budgets are the 1,100 MHz ones times 800/909, rounded up to the next picosecond.
+set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1100}]
+set interface_ps [dict get {
+    1100 {period 909 fft_in 410 est_in 365 est_out 410 dec_in 500 dec_out 500 noise_out 455}
+    1250 {period 800 fft_in 361 est_in 322 est_out 361 dec_in 441 dec_out 441 noise_out 401}
+} $grade]
+set core_period [dict get $interface_ps period]
+
 # CLOCKS
 # Both clock ports run at the tester's 100 MHz and keep their functional names.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -63,17 +73,17 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 # The interfaces keep their functional budgets, which the slow shift clock meets with room.
-set_input_delay {*}$core -max 410 [get_ports fft_*]
+set_input_delay {*}$core -max [dict get $interface_ps fft_in] [get_ports fft_*]
 set_input_delay {*}$core -min 0 [get_ports fft_*]
-set_input_delay {*}$core -max 365 [get_ports {est_req_valid est_req_tone*}]
+set_input_delay {*}$core -max [dict get $interface_ps est_in] [get_ports {est_req_valid est_req_tone*}]
 set_input_delay {*}$core -min 0 [get_ports {est_req_valid est_req_tone*}]
-set_output_delay {*}$core -max 410 [get_ports {est_req_ready est_rsp_*}]
+set_output_delay {*}$core -max [dict get $interface_ps est_out] [get_ports {est_req_ready est_rsp_*}]
 set_output_delay {*}$core -min 0 [get_ports {est_req_ready est_rsp_*}]
-set_input_delay {*}$core -max 500 [get_ports {dec_valid dec_first dec_last dec_data*}]
+set_input_delay {*}$core -max [dict get $interface_ps dec_in] [get_ports {dec_valid dec_first dec_last dec_data*}]
 set_input_delay {*}$core -min 0 [get_ports {dec_valid dec_first dec_last dec_data*}]
-set_output_delay {*}$core -max 500 [get_ports dec_ready]
+set_output_delay {*}$core -max [dict get $interface_ps dec_out] [get_ports dec_ready]
 set_output_delay {*}$core -min 0 [get_ports dec_ready]
-set_output_delay {*}$core -max 455 [get_ports noise_*]
+set_output_delay {*}$core -max [dict get $interface_ps noise_out] [get_ports noise_*]
 set_output_delay {*}$core -min 0 [get_ports noise_*]
 set axi_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
@@ -85,9 +95,9 @@ set_output_delay {*}$cfg -min 0 $axi_outputs
 # CROSSINGS
 # The two clocks come from separate tester channels and stay asynchronous, so paths between them keep
 # the functional bound of one clk_core period. No chain crosses between them.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # The same bound from the configuration side.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Likewise from the configuration side.

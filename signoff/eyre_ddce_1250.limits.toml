@@ -1,0 +1,120 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+
+# The specification's assumed SRAM power, scaled with the core clock from 1,100 to 1,250 MHz.
+[power]
+macro_mw = { fakeram7_256x256 = 4.55, fakeram_256x128 = 2.85 }
+
+[timing]
+max_delay_ns = 0.800
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.800
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 1.818
+uncertainty_ns = [0.008, 0.050]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.050]
+
+# Interface budgets on clk_core keep their share of the period: each is the 1,100 MHz grade's
+# figure times 800/909, rounded up to the next picosecond. AXI4-Lite stays on clk_cfg, unchanged.
+[[timing.port]]
+name = "fft_*"
+modes = ["func"]
+input_ns = [0.0, 0.361]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.441]
+output_ns = [0.0, 0.441]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+input_ns = [0.0, 0.322]
+output_ns = [0.0, 0.361]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "noise_*"
+modes = ["func"]
+output_ns = [0.0, 0.401]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.730]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_field_latency_cycles"
+max = 800
+
+[[goal]]
+figure = "bench_read_latency_cycles"
+max = 5
+
+[[goal]]
+figure = "bench_pass_cycles"
+max = 598
+
+[[goal]]
+figure = "lane_cycles_per_pass"
+value = "bench_pass_cycles * bench_lanes"
+max = 3593
+
+[[goal]]
+figure = "macro_area_um2"
+min = 22400
+max = 22415
+
+[[goal]]
+figure = "die_area_um2"
+min = 60350
+max = 60400
