@@ -65,7 +65,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
 
 # GLOBAL PLACEMENT AND SCAN STITCH
 PLACE_INPUTS = flow/place.tcl flow/libraries.tcl flow/settings.tcl flow/rules.tcl flow/scan_stitch.tcl \
-	constraints/func.sdc tools/tools.mk
+	constraints/func.sdc constraints/reset_assertion.sdc tools/tools.mk
 
 $(BUILD)/3_place_global.stamp: FORCE | $(BUILD)/2_floorplan.odb
 	$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_INPUTS))
@@ -85,7 +85,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 
 # CLOCK TREE AND REPAIR
 CTS_INPUTS = flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/rules.tcl flow/clock_nets.tcl flow/reports.tcl \
-	flow/scan_stitch.tcl flow/scan_restitch.tcl scripts/clock_report.tcl constraints/func.sdc \
+	flow/scan_stitch.tcl flow/scan_restitch.tcl scripts/clock_report.tcl constraints/func.sdc constraints/reset_assertion.sdc \
 	tools/tools.mk
 
 $(BUILD)/4_cts_tree.stamp: FORCE | $(BUILD)/3_place.odb
@@ -107,7 +107,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 # Global route and repair, the clock trunk alone on M6 and M7, detailed route, and an ECO of hold and
 # limits on extracted wires.
 ROUTE_INPUTS = flow/route.tcl flow/corners.tcl flow/settings.tcl flow/rules.tcl flow/clock_nets.tcl flow/reports.tcl \
-	scripts/clock_report.tcl constraints/func.sdc tools/tools.mk
+	scripts/clock_report.tcl constraints/func.sdc constraints/reset_assertion.sdc tools/tools.mk
 
 define route_step
 $(BUILD)/$(2).stamp: FORCE | $(BUILD)/$(1).odb
@@ -124,7 +124,7 @@ $(eval $(call route_step,5_3_detail_route,5_route,eco))
 
 # FILL AND FINAL DATABASE
 FINAL_INPUTS = flow/final.tcl flow/corners.tcl flow/settings.tcl flow/reports.tcl scripts/clock_report.tcl \
-	constraints/func.sdc tools/tools.mk
+	constraints/func.sdc constraints/reset_assertion.sdc tools/tools.mk
 
 $(BUILD)/6_final.stamp: FORCE | $(BUILD)/5_route.odb
 	$(call stamp,$(BUILD)/5_route.odb $(FINAL_INPUTS))

@@ -55,7 +55,7 @@ ci:
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
 .PHONY: signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
-	trunk-spacing-fault slvt-final shift-sim-final reset-assertion macro-activity macro-activity-fault power-groups power-idle
+	trunk-spacing-fault slvt-final shift-sim-final reset-assertion reset-assertion-fault macro-activity macro-activity-fault power-groups power-idle
 
 # The floorplan and scan targets again on the last database before routing, which holds the chains as
 # stitched after the clock tree.
@@ -112,6 +112,15 @@ reset-assertion: $(BUILD)/6_final.odb
 	    if grep -q "^corner " $$log; then sed -n '/^corner /,$$p' $$log; else tail -20 $$log; fi; \
 	done; exit $$status
 
+# The check must refuse a core reset that arrives 200 ps late at the slow corner.
+reset-assertion-fault: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef
+	@RESET_ASSERTION_CORNER=slow RESET_ASSERTION_DB=$(BUILD)/6_final.odb RESET_ASSERTION_SPEF=$(HANDOFF)/$(DESIGN).slow.spef \
+	    RESET_ASSERTION_PLANT=tests/cases/late_reset.sdc $(LAYOUT) scripts/reset_assertion.tcl \
+	    > $(BUILD)/reset_assertion_fault.log 2>&1; status=$$?; grep -E "^FAIL|^RESET ASSERTION" $(BUILD)/reset_assertion_fault.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL rst_core_n to est_req_ready: .* short of its budget" $(BUILD)/reset_assertion_fault.log; then \
+	    echo "reset-assertion-fault: the check ended with $$status without refusing the late reset"; exit 1; fi
+
 # Share of cycles in which each macro is enabled on the workload run, and the run's idle stretches.
 macro-activity:
 	python3 scripts/macro_activity.py --build build/macro_activity/$(CONFIG) --period-ns $(CORE_PERIOD_NS)
@@ -140,7 +149,7 @@ power-idle: $(BUILD)/6_final.gds
 SIGNOFF_STEPS = reset-check macro-activity-fault
 SIGNOFF_GRADE_STEPS = gds whole-signoff power-groups check-floorplan check-floorplan-cts check-rules-final slvt-final \
 	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
-	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion \
+	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion reset-assertion-fault \
 	macro-activity power-idle
 
 # SIGNOFF_FLAGS=--release judges with the release bars.

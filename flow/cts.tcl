@@ -215,6 +215,7 @@ if {$step eq "tree"} {
     exit
 }
 
+read_sdc constraints/reset_assertion.sdc
 estimate_parasitics -placement
 
 # REPAIR

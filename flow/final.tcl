@@ -22,5 +22,6 @@ write_verilog $results/6_final.v
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+read_sdc constraints/reset_assertion.sdc
 report_stage 6_final
 clock_report $results/6_final.clock.txt

@@ -38,6 +38,7 @@ if {$step eq "global"} {
 }
 
 # REPAIR
+read_sdc constraints/reset_assertion.sdc
 estimate_parasitics -placement
 buffer_ports
 repair_design

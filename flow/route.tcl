@@ -42,6 +42,7 @@ if {$step eq "eco"} {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+read_sdc constraints/reset_assertion.sdc
 
 if {$step eq "global"} {
     # GLOBAL ROUTE
@@ -85,6 +86,7 @@ if {$step eq "detail"} {
     # The port budgets are found again on the extracted wires before the timing is reported.
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     read_sdc constraints/func.sdc
+    read_sdc constraints/reset_assertion.sdc
     report_stage 5_3_detail_route
     exit
 }

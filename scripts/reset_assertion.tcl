@@ -20,10 +20,10 @@ read_spef $::env(RESET_ASSERTION_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# RESETS AND THEIR READY OUTPUTS
+# RESETS AND THE OUTPUTS THEY CLEAR AT ONCE
 set domains {
     rst_core_n u_core_reset {est_req_ready dec_ready}
-    rst_cfg_n  u_cfg_reset  {axi_*ready}
+    rst_cfg_n  u_cfg_reset  {axi_*ready axi_bvalid axi_rvalid}
 }
 set failures {}
 
@@ -60,9 +60,17 @@ foreach {reset synchronizer patterns} $domains {
 }
 
 # SET AND CLEAR ARCS
-# The timer stops at a flop's asynchronous set and clear pins unless this is set, and then no path runs
-# from a reset to an output.
-set ::sta_preset_clear_arcs_enabled 1
+# The timer stops at a flop's asynchronous set and clear pins unless the flow's reset constraints turn
+# them on, and then no path runs from a reset to an output.
+read_sdc constraints/reset_assertion.sdc
+if {!$::sta_preset_clear_arcs_enabled} {
+    lappend failures "set and clear arcs are off"
+}
+
+# A planted fault may add its constraints here.
+if {[info exists ::env(RESET_ASSERTION_PLANT)]} {
+    read_sdc $::env(RESET_ASSERTION_PLANT)
+}
 
 # ASSERTION PATHS
 # Only the falling reset is an assertion. The timer also passes a rising one through the set pin, by the
@@ -125,6 +133,11 @@ foreach {reset synchronizer patterns} $domains {
         if {$slack < 0} {
             lappend failures [format "%s to %s: %.1f ps short of its budget" $reset $output [expr {-$slack}]]
         }
+        # The flow repairs to the constraints' bound, so that bound must be the budget.
+        if {abs($sdc_slack - $slack) > 0.5} {
+            lappend failures [format "%s to %s: the constraints leave %.1f ps, the budget %.1f ps" $reset $output \
+                $sdc_slack $slack]
+        }
         lappend rows [concat $row $clock [lmap value [list $input_delay [expr {$arrival - $input_delay}] $arrival \
             $output_delay $period $budget $slack $sdc_required $sdc_slack] {format %.1f $value}]]
     }
@@ -134,9 +147,8 @@ foreach {reset synchronizer patterns} $domains {
 # The arrival is the reset's input delay as the constraints apply it plus the path delay from the port, the
 # driving cell's delay at the port included. The budget is the output's clock period less its output delay.
 # The reset is launched by no clock, so the budget leaves out clock latency and uncertainty.
-# The last two columns are the timer's own check under the constraints. Their 909 ps reset bound was written
-# for the synchronizer's recovery, and once the set pins are passed it also bounds these paths, less each
-# output delay, whatever the output's clock.
+# The last two columns are the timer's own check under the constraints, the bounds that the flow's repair
+# works to. They equal the budgets.
 set format "%-6s %-10s %-14s %-8s %7s %7s %7s %7s %7s %7s %7s %12s %9s"
 puts [format $format corner reset output clock input path arrival output period budget slack \
     sdc_required sdc_slack]
