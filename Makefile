@@ -20,7 +20,7 @@ PIN_FILE ?= flow/$(DESIGN).pins
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds abstract-compare layout-picture clock-report clock-report-fault scan-report ci-flow \
+.PHONY: synth floorplan place cts route final gds abstract-compare layout-picture clock-report clock-report-fault scan-report path-classes ci-flow \
 	equivalence early pins picture FORCE
 .DELETE_ON_ERROR:
 
@@ -157,6 +157,20 @@ layout-picture: $(BUILD)/6_final.odb
 
 clock-report: $(BUILD)/6_final.odb
 	CLOCK_REPORT_DB=$(BUILD)/6_final.odb CLOCK_REPORT_FILE=$(BUILD)/clock_report.txt $(LAYOUT) scripts/clock_report.tcl
+
+# Endpoints within PATH_CLASSES_SLACK ps of failing on the routed design, by class, at the slow and fast corners
+# on the hand-off parasitics, with the worst path of each class in path_classes.CORNER.txt.
+PATH_CLASSES_SLACK ?= 60
+
+path-classes: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
+	@for corner in slow fast; do \
+	    PATH_CLASSES_CORNER=$$corner PATH_CLASSES_SLACK=$(PATH_CLASSES_SLACK) PATH_CLASSES_DB=$(BUILD)/6_final.odb \
+	    PATH_CLASSES_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef PATH_CLASSES_REPORT=$(BUILD)/path_classes.$$corner.txt \
+	    $(LAYOUT) scripts/path_classes.tcl > $(BUILD)/path_classes.$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/path_classes.$$corner.log; exit 1; }; \
+	    sed -n '/^corner /,$$p' $(BUILD)/path_classes.$$corner.log; \
+	done
 
 scan-report: $(BUILD)/6_final.odb
 	SCAN_REPORT_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/scan_report.tcl | grep -E "^(hold buffers|scan wire|all wire)"

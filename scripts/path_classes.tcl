@@ -89,6 +89,7 @@ proc classify {end} {
 # WORST ENDPOINTS BY CLASS
 # Every endpoint below the slack limit is counted once, at its worst path.
 set report [open $::env(PATH_CLASSES_REPORT) w]
+puts [format "%-6s %-4s %-20s %9s %9s %9s %9s" corner side class worst endpoints failing tns]
 foreach side {max min} {
     set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
         -slack_max $limit -sort_by_slack]
@@ -107,7 +108,6 @@ foreach side {max min} {
         }
         dict set classes $class [list $worst $count $total $failing $first]
     }
-    puts [format "%-6s %-4s %-20s %9s %9s %9s %9s" corner side class worst endpoints failing tns]
     foreach class [lsort [dict keys $classes]] {
         lassign [dict get $classes $class] worst count total failing first
         puts [format "%-6s %-4s %-20s %9.1f %9d %9d %9.1f" $corner $side $class $worst $count $failing $total]

@@ -81,10 +81,45 @@ foreach net [$block getNets] {
     }
 }
 
+# HOLD BUFFERS ON INPUT PORT PATHS
+# A hold buffer counts for an input port when the cells ahead of it back to the port each have one input,
+# so it pads that port's path alone. The count is by port prefix.
+proc single_input {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    expr {$inputs == 1}
+}
+
+set port_hold [dict create]
+foreach inst [$block getInsts] {
+    if {![is_hold_buffer $inst]} continue
+    set cell $inst
+    while 1 {
+        set net [[$cell findITerm A] getNet]
+        if {$net == "NULL"} break
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            regexp {^[a-z]+} [[lindex $bterms 0] getName] prefix
+            dict incr port_hold $prefix
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![single_input [$driver getInst]] || [[$driver getInst] findITerm A] eq "NULL"} break
+        set cell [$driver getInst]
+    }
+}
+
 set measure [expr {$routed ? "routed" : "half perimeter"}]
 puts [format "hold buffers: %d on scan paths, %d on functional paths, %d in all" $scan $functional \
     [expr {$scan + $functional}]]
 puts [format "hold buffers into macros: %d of the functional ones" $into_macros]
+foreach prefix [lsort [dict keys $port_hold]] {
+    puts [format "hold buffers on input port paths: %d behind %s_*" [dict get $port_hold $prefix] $prefix]
+}
 puts [format "scan wire: %.0f um on %d nets that end on SI pins (%s)" [expr {$scan_length / $microns}] \
     [dict size $scan_nets] $measure]
 puts [format "scan wire with the hold buffers' nets: %.0f um on %d nets (%s)" [expr {$path_length / $microns}] \
