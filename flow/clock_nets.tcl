@@ -146,7 +146,7 @@ proc trunk_nets_below_m6 {} {
     return $found
 }
 
-# Boxes of a trunk net's wire below M6 further than 1 um from its pins.
+# Boxes of a trunk net's wire below M6 further than 1 um from its pins, each with its layer.
 proc trunk_wire_below_m6 {net} {
     set wire [$net getWire]
     if {$wire == "NULL"} {
@@ -178,10 +178,36 @@ proc trunk_wire_below_m6 {net} {
             }
         }
         if {!$inside} {
-            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$shape getTechLayer] getName]]
         }
     }
     return $found
+}
+
+# Where M7 has no room, the router can step between two M6 tracks on M5 even when told to keep to M6 and
+# M7. A trunk net with such a step is routed again alone with its layer blocked 0.5 um around each step,
+# until no net is left below M6 or five rounds have passed. The blockages are taken off after the last.
+proc route_trunk_above_m5 {} {
+    set block [ord::get_db_block]
+    set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+    set blockages {}
+    for {set round 1} {$round <= 5} {incr round} {
+        set low_nets [trunk_nets_below_m6]
+        if {[llength $low_nets] == 0} break
+        foreach net $low_nets {
+            foreach box [trunk_wire_below_m6 $net] {
+                lassign $box x0 y0 x1 y1 layer
+                lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                    [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+            }
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "Clock trunk, round $round: [llength $low_nets] nets routed again around their steps below M6"
+        route_nets_alone $low_nets -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
+    }
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
 }
 
 # Trunk wire that keeps to M6 and M7 is marked fixed while the signals are routed, so that the router

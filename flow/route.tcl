@@ -31,6 +31,7 @@ if {$step eq "trunk"} {
         }
     }
     route_nets_alone $trunk_nets -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
+    route_trunk_above_m5
     puts "Clock trunk: [llength $trunk_nets] nets routed, [llength [trunk_nets_below_m6]] with wire below M6"
     write_db $results/5_2_trunk.odb
     exit
