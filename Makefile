@@ -248,11 +248,12 @@ HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DES
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-# The outline, pins and supply obstructions of the abstract must be those of release 1.1.
+# The outline, pins and supply obstructions of the abstract must be those of release 1.1, which release 1.2
+# kept, at either speed grade.
 abstract-compare: $(HANDOFF)/$(DESIGN).lef
 	python3 scripts/abstract_summary.py $< > $(HANDOFF)/abstract_summary.txt
 	tail -n +2 tests/cases/abstract_release_1.1.txt | diff -u - $(HANDOFF)/abstract_summary.txt
-	@echo "abstract-compare: outline, pins and supply obstructions as in release 1.1"
+	@echo "abstract-compare: outline, pins and supply obstructions as in releases 1.1 and 1.2"
 
 $(HANDOFF)/abstract.stamp: FORCE | $(BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF)
