@@ -1,16 +1,80 @@
 Eyre-DDCE integration notes
 ===========================
 
-``eyre_ddce`` is one flat hard macro in ASAP7 with about 62,000 standard cells and twelve SRAM macros,
-clocked by ``clk_core`` at 1.1 GHz and ``clk_cfg`` at 550 MHz. The SoC places two copies, one for each radio.
-These notes give what the SoC needs to place, supply, route over, time and test the block. Ports and their
-protocols are in the interface document (Eyre-DDCE interface).
+``eyre_ddce`` is one flat hard macro in ASAP7 with about 62,000 standard cells and twelve SRAM macros. It
+comes in two speed grades, with ``clk_core`` at 1.1 GHz or 1.25 GHz, and ``clk_cfg`` at 550 MHz in both.
+The SoC places two copies, one for each radio. These notes give what the SoC needs to place, supply, route
+over, time and test the block. Ports and their protocols are in the interface document (Eyre-DDCE
+interface).
 
-The design is release 1.2, commit d51c713 (``build/eyre_ddce/6_final.odb``): release 1.1's function with the
-SRAM clocks gated, built in full from synthesis. Its whole sign-off and own checks are run 027 (Release 1.2),
-and run 028 rebuilt it from a clean checkout. Most figures below were measured on release 1.0 (runs 018 to
-022), whose floorplan, pins, grid and flow are the same, and each names its run. What release 1.2 changes for
-the SoC is listed first. Where no run record holds a figure, we name the make target that printed it.
+The design is release 1.3, commit 86640cf: release 1.2's RTL, built by one flow in both grades
+(``build/eyre_ddce/`` for 1,100 MHz, ``build/eyre_ddce_1250/`` for 1,250 MHz). Their sign-off and own
+checks are run 029. Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose
+floorplan, pins, grid and flow are the same, and each names its run. What release 1.3 changes for the SoC
+is listed first. Where no run record holds a figure, we name the make target that printed it.
+
+Release 1.3
+-----------
+
+Either grade is a drop-in for release 1.2. Both have the ports, pin shapes, pin order, outline, symmetry,
+supply pins and M8 and M9 obstructions of release 1.2 (``make abstract-compare`` prints the same summary for
+release 1.1, release 1.2 and both grades), the reserved M7 tracks stay free (1,214 of 1,214 in both), and
+the function and the bench are the same. The two grades differ in their netlist, layout and views, which
+come from separate builds of the same RTL and scripts:
+
+=====================  ======================================  ======================================
+view                   1,100 MHz                               1,250 MHz
+=====================  ======================================  ======================================
+GDS                    ``build/eyre_ddce/6_final.gds``         ``build/eyre_ddce_1250/6_final.gds``
+abstract, netlist,     ``build/handoff/``                      ``build/handoff_1250/``
+SPEF, Liberty, SDC,
+pins, scan chains,
+rule report
+constraints            ``func.sdc``, ``shift.sdc`` with        the same files with
+                       ``set grade 1100``                      ``set grade 1250``
+=====================  ======================================  ======================================
+
+Use the abstract of either grade, and the netlist, parasitics, timing views and chain list of the grade
+that is placed. The views of one grade do not describe the other.
+
+At 1,250 MHz the SoC must:
+
+- Drive ``clk_core`` with a period of 800 ps. ``clk_cfg`` stays at 1,818 ps, and shift mode at 10 ns.
+- Meet the scaled budgets of the core interfaces (see Port budgets), each the 1,100 MHz figure times
+  800/909, rounded up: FFT input 361 ps, estimate request in 322 ps and out 361 ps, decoded bits 441 ps
+  both ways, noise output 401 ps. AXI4-Lite keeps 730 ps both ways.
+- Bound the raw resets' arrival by 800 ps less the path inside the block, as for 1,100 MHz with 909 ps.
+- Budget the power and the supply for the faster clock. The specification's assumed SRAM power rises from
+  36.0 to 41.0 mW with the clock, and the block draws 69.7 mW on the workload against 61.4 mW at
+  1,100 MHz (see Power and IR drop).
+
+The sign-off and own checks of both grades (run 029):
+
+==========================================  ======================  ======================  ================
+figure                                      1,100 MHz               1,250 MHz               release 1.2
+==========================================  ======================  ======================  ================
+setup slack at SS / FF, ps                  +96.5 / +210.6          +44.1 / +161.0          +90.7 / +202.2
+hold slack at SS / FF, ps                   +26.0 / +9.8            +25.3 / +9.4            +26.2 / +10.1
+``clk_core`` insertion at SS, mean / late   285.1 / 304.4 ps        293.0 / 309.1 ps        312 / 329 ps
+``clk_core`` skew at SS / FF                38.7 / 28.4 ps          34.0 / 22.8 ps          34.6 / 18.8 ps
+SRAM clock lead at SS                       53 to 81 ps             56 to 79 ps             51 to 82 ps
+reset to ``est_req_ready``, slack at SS     158.1 ps of 499         140.0 ps of 439         39.6 ps of 499
+cells, synthesized cells                    63,109, 56,054          62,271, 56,014          62,075, 56,054
+hold buffers, SLVT share                    2,852, 0.5%             1,785, 1.5%             2,002, 0.4%
+power on the workload, TT                   61.4 mW                 69.7 mW                 61.3 mW
+static IR drop, worse rail                  0.45%                   0.58%                   0.57%
+timing views against the routed design      within 1.4 ps           within 1.8 ps           within 1.4 ps
+==========================================  ======================  ======================  ================
+
+The 1,250 MHz figures of power and IR drop come from ``make power-bench-clocks``, not from the whole
+sign-off run, since the locked testbench runs ``clk_cfg`` at twice the core period plus 1 ps (1.601 ns at
+800 ps), which sign-off's power does not accept against the 1,818 ps of the constraints. That run constrains
+``clk_cfg`` at the bench's 1.601 ns, so the configuration side is counted 14% faster than in the SoC and
+the figures are slightly high.
+
+Both grades now hold each ready output's fall on a reset within its budget by construction: the flow's
+repair times the reset through the synchronizers' set pins (see Resets). Release 1.2 had that margin only
+from its placement.
 
 Release 1.2
 -----------
@@ -382,6 +446,29 @@ AXI4-Lite outputs                                   clk_cfg   out 730           
                                                               synchronizer
 ==================================================  ========  ===================  ============  ========  =======
 
+The table above is release 1.0's (909 ps). The two grades of release 1.3 give, in functional mode and by
+the same measure (``make handoff``, run 029), with the 1,250 MHz grade against its scaled budgets:
+
+==================================================  ========  =================  =================  =================
+ports                                               clock     budget, ps         1,100 MHz          1,250 MHz
+                                                              1,100 / 1,250      setup SS, hold FF  setup SS, hold FF
+==================================================  ========  =================  =================  =================
+``fft_*``                                           clk_core  in 410 / 361       +246.9, +17.3      +170.7, +15.8
+``est_req_valid``, ``est_req_tone``                 clk_core  in 365 / 322       +162.7, +24.4      +129.9, +17.8
+``est_req_ready``                                   clk_core  out 410 / 361      +168.5, +70.1      +90.7, +58.2
+``est_rsp_*``                                       clk_core  out 410 / 361      +222.0, +34.0      +180.7, +15.5
+``dec_*`` inputs                                    clk_core  in 500 / 441       +97.8, +18.8       +45.0, +18.7
+``dec_ready``                                       clk_core  out 500 / 441      +78.5, +41.8       +55.5, +42.1
+``noise_*``                                         clk_core  out 455 / 401      +131.3, +38.6      +41.2, +37.5
+AXI4-Lite inputs                                    clk_cfg   in 730             +192.0, +12.4      +184.5, +13.4
+AXI4-Lite outputs                                   clk_cfg   out 730            +192.0, +18.3      +184.5, +22.3
+``scan_in``                                         chain's   in 30% of period   +296.0, +17.1      +247.7, +14.6
+``scan_out``                                        chain's   out 30% of period  +170.2, +43.2      +149.7, +49.5
+==================================================  ========  =================  =================  =================
+
+At 1,250 MHz the scan ports' functional budget is 240 ps on ``clk_core``, and shift mode keeps each grade's
+functional budgets on its 10 ns clocks.
+
 In functional mode ``clk_core`` has a period of 909 ps and ``clk_cfg`` of 1,818 ps, and in shift mode both run
 at 10 ns. The scan ports' functional budget is 272.7 ps on ``clk_core`` and 545.4 ps on ``clk_cfg``. The worst
 AXI4-Lite setup path of both groups is the same combinational path, from ``axi_awvalid`` or ``axi_wvalid`` to
@@ -424,28 +511,34 @@ After either reset ends, the first transfer on that domain's ports is taken in t
 edge of its clock that samples the reset high (Eyre-DDCE interface, Where requests meet). The bench's
 ``reset_core`` and ``reset_cfg`` runs reset each domain alone in mid-traffic, and both passed in run 018.
 
-The assertion reaches the ready outputs through each synchronizer's asynchronous set. ``make reset-assertion``
-times it with the timer's set and clear arcs enabled, which sign-off does not do, one session per corner on
-the routed design of release 1.2 (run 027). The arrival counts from the falling edge at the reset pin, and the budget is the
-output's clock period less its output budget, so a reset asserted at a clock edge has lowered ready before
-the SoC's register samples it at the next edge:
+The assertion reaches the ready outputs, and ``axi_bvalid`` and ``axi_rvalid``, which the configuration
+reset also clears at once, through each synchronizer's asynchronous set. The arrival counts from the falling
+edge at the reset pin, and the budget is the output's clock period less its output budget, so a reset
+asserted at a clock edge has lowered the output before the SoC's register samples it at the next edge.
+Sign-off's timer stops at set pins, so ``constraints/reset_assertion.sdc``, which the flow reads after
+``func.sdc`` in every repair, turns on the set and clear arcs and bounds each of these outputs by that
+budget, and the repair works on them like any other path. ``make reset-assertion`` times the routed design
+the same way, one session per corner, and fails where the constraints' bound differs from the budget. On
+release 1.3 (run 029), at SS:
 
-=================  ==========  ======  ========  ======  ========
-output             budget, ps  SS, ps  SS slack  FF, ps  FF slack
-=================  ==========  ======  ========  ======  ========
-``est_req_ready``  499         459.4   39.6      260.9   238.1
-``dec_ready``      409         345.3   63.7      197.8   211.2
-``axi_arready``    1,088       233.4   854.6     122.3   965.7
-``axi_awready``    1,088       200.5   887.5     106.7   981.3
-``axi_wready``     1,088       196.1   891.9     102.8   985.2
-=================  ==========  ======  ========  ======  ========
+=================  ==========  ======  ========  ==========  ======  ========
+output             1,100 MHz                     1,250 MHz
+-----------------  ----------------------------  ----------------------------
+\                  budget, ps  path    slack     budget, ps  path    slack
+=================  ==========  ======  ========  ==========  ======  ========
+``est_req_ready``  499         340.9   158.1     439         299.0   140.0
+``dec_ready``      409         261.5   147.5     359         259.5   99.5
+``axi_arready``    1,088       198.1   889.9     1,088       220.5   867.5
+``axi_awready``    1,088       170.7   917.3     1,088       142.7   945.3
+``axi_wready``     1,088       165.8   922.2     1,088       138.5   949.5
+``axi_bvalid``     1,088       356.3   731.7     1,088       257.0   831.0
+``axi_rvalid``     1,088       188.5   899.5     1,088       206.3   881.7
+=================  ==========  ======  ========  ==========  ======  ========
 
-The core paths take about 165 ps at SS from the pin to the synchronizer and the rest through the buffer tree
-of the synchronized reset. No stage of the flow works on them, so their margin follows the placement: the
-build of run 025 kept only 0.8 ps for ``est_req_ready`` at SS, where a reset that reaches the pin later
-than the clock edge can lower it a cycle late. The constraints' 909 ps reset bound was written for the
-synchronizers, and the timer applies it to these paths only once the set pins are passed, where the AXI
-outputs would read it against 179 ps. The budget above is the one that the interface's promise needs.
+At FF every slack is larger (``est_req_ready``: 313.2 ps at 1,100 MHz, 265.0 ps at 1,250 MHz). Before the
+flow worked on these paths, release 1.2 kept 39.6 ps for ``est_req_ready`` at SS and the build of run 025
+0.8 ps, and release 1.2 timed at 800 ps would have missed by 20.4 ps: the path ran through two hold buffers
+on the synchronized reset that the repair placed without seeing it.
 
 Scan
 ----
@@ -583,6 +676,28 @@ is shared between the two levels. The block uses 0.57% (3.98 mV of 17.5 mV at 0.
 SoC's grid 1.93% (13.5 mV) at each copy of the block. At 0.70 V the block's 61.3 mW is about 88 mA on each
 rail. The combined drop is for the SoC to compute (see Not checked).
 
+Release 1.3 draws, at TT on the same workload run and on its idle tail (from 25,660 ns at 1,100 MHz and
+from 22,575 ns at 1,250 MHz, 483 cycles each), in mW (run 029):
+
+========================================  ==========  ==========  ==========  ==========
+part                                      1,100 MHz   1,250 MHz   1,100 MHz   1,250 MHz
+                                          workload    workload    idle        idle
+========================================  ==========  ==========  ==========  ==========
+SRAMs, from their typical views           10.70       11.96       1.55        1.55
+SRAMs, assumed by the specification       36.00       41.00       36.00       41.00
+standard cells                            14.72       16.70       6.86        7.85
+total                                     61.42       69.66       44.41       50.40
+total without the assumed SRAM power      25.42       28.66       8.41        9.40
+========================================  ==========  ==========  ==========  ==========
+
+At 1,250 MHz the specification's assumed figures scale with the clock to 4.55 mW for each 256x256 macro and
+2.85 mW for each 256x128 macro. They are constants, which sign-off adds whatever the macros do, so over the
+idle tail they make up most of the figure although the gated SRAMs are not clocked there. Without them the
+block draws 8.4 mW idle at 1,100 MHz and 9.4 mW at 1,250 MHz. The 1,250 MHz figures come from
+``make power-bench-clocks`` (see Release 1.3) and count the configuration side at the bench's 625 MHz. At
+those powers the static IR drop on the worse rail is 0.45% at 1,100 MHz and 0.58% at 1,250 MHz, with the
+same ideal supply on the M9 straps as below.
+
 Figures that are estimates
 --------------------------
 
@@ -709,4 +824,5 @@ Not checked
 - The static IR drop of the block inside the SoC's grid has not been computed. The block's figure assumes an
   ideal supply along every M9 strap (see Power and IR drop).
 - The timing of ``scan_en`` between shift and capture is not timed (see Scan).
-- The reset assertion to the ready outputs is timed flat only, and no stage of the flow works on it.
+- The reset assertion is timed flat and repaired by the flow, but sign-off does not time it, and the views
+  hold no arc through a set pin.

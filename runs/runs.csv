@@ -41,3 +41,7 @@ gated-power,fa4dbe7,6,54,power check alone on the first gated build (61.26 mW; n
 gated-assembly,9a908da,6,54,whole sign-off with --record (PASS; own manufacturability check FAIL: 2.392 um of trunk wire below M6),78.02,0.00,10.07,0,0,33284,61472,027-gated-macro-clocks.rst
 release-1.2,569aca7,6,54,whole sign-off with --record (PASS; power 61.26 mW against the 65 mW goal),90.69,0.00,10.07,0,0,33369,62075,027-gated-macro-clocks.rst
 release-1.2-clean,d51c713,6,54,make signoff with the release bars from a clean checkout (PASS),90.69,0.00,10.07,0,0,33369,62075,028-release-1.2-clean-checkout.rst
+release-1.2-at-800ps,d51c713,6,54,release 1.2's final database timed at 800 ps with the 1250 MHz budgets (not built again),-19.54,-251.2,10.6,0,0,33369,62075,029-speed-grades.rst
+grade-1250-first,aab8c7d,6,54,final database (own manufacturability check FAIL: 0.72 um of trunk wire on M5),34.23,0.00,9.49,0,0,33389,62285,029-speed-grades.rst
+grade-1100,86640cf,6,54,whole sign-off with --record (PASS; power 61.42 mW against the 65 mW goal),96.48,0.00,9.78,0,0,33477,63109,029-speed-grades.rst
+grade-1250,86640cf,6,54,whole sign-off with --record (FAIL: goals; open: bench clk_cfg, power, ir; stand-in power 69.66 mW against the 75 mW goal),44.11,0.00,9.43,0,0,33388,62271,029-speed-grades.rst
