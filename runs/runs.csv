@@ -45,3 +45,5 @@ release-1.2-at-800ps,d51c713,6,54,release 1.2's final database timed at 800 ps w
 grade-1250-first,aab8c7d,6,54,final database (own manufacturability check FAIL: 0.72 um of trunk wire on M5),34.23,0.00,9.49,0,0,33389,62285,029-speed-grades.rst
 grade-1100,86640cf,6,54,whole sign-off with --record (PASS; power 61.42 mW against the 65 mW goal),96.48,0.00,9.78,0,0,33477,63109,029-speed-grades.rst
 grade-1250,86640cf,6,54,whole sign-off with --record (FAIL: goals; open: bench clk_cfg, power, ir; stand-in power 69.66 mW against the 75 mW goal),44.11,0.00,9.43,0,0,33388,62271,029-speed-grades.rst
+release-1.3-clean-1100,86640cf,6,54,make signoff with the release bars from a clean checkout (PASS),96.48,0.00,9.78,0,0,33477,63109,030-release-1.3-clean-checkout.rst
+release-1.3-clean-1250,86640cf,6,54,make signoff with the release bars from a clean checkout (FAIL on the four tb/pending items only),44.11,0.00,9.43,0,0,33388,62271,030-release-1.3-clean-checkout.rst

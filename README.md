@@ -8,7 +8,7 @@ The layout of the 1,100 MHz grade of release 1.3 (`make layout-picture`, `flow/p
 
 ## Targets and results
 
-Release 1.3 is commit 86640cf, judged by `signoff run` with `--record` on each grade and by the own checks of `make signoff`, 18 of 18 at each grade (runs/029-speed-grades.rst). The 1,100 MHz grade has **SIGNOFF PASS**. The 1,250 MHz grade is **not signed off**: every timing, layout, deck and function check passes, but the locked testbench runs `clk_cfg` at twice the core period plus 1 ps (1.601 ns at 800 ps), faster than the 1.818 ns that sign-off's power accepts, so its power, IR drop and power goal have no sign-off figure, and its bench item on `clk_cfg` fails. These stand in `tb/pending`, and `make power-bench-clocks` measures power and drop with `clk_cfg` constrained at the bench's period instead (marked stand-in below). Release 1.2's column is run 027. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Release 1.3 is commit 86640cf (later commits add records, documents and tool notes only), judged by `signoff run` with `--record` on each grade and by the own checks of `make signoff`, 18 of 18 at each grade (runs/029-speed-grades.rst). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 86640cf rebuilt both grades with the same figures, and 46 of its 47 steps passed (runs/030-release-1.3-clean-checkout.rst). The 1,100 MHz grade has **SIGNOFF PASS** with the release bars. The 1,250 MHz grade is **not signed off**, and its whole sign-off is the one step that failed there: every timing, layout, deck and function check passes, but the locked testbench runs `clk_cfg` at twice the core period plus 1 ps (1.601 ns at 800 ps), faster than the 1.818 ns that sign-off's power accepts, so its power, IR drop and power goal have no sign-off figure, and its bench item on `clk_cfg` fails. These stand in `tb/pending`, and `make power-bench-clocks` measures power and drop with `clk_cfg` constrained at the bench's period instead (marked stand-in below). Release 1.2's column is run 027. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | 1,100 MHz (run 029) | 1,250 MHz (run 029) | release 1.2 (run 027) | source |
 | --- | --- | --- | --- | --- | --- |
