@@ -9,8 +9,9 @@ interface).
 
 The design is release 1.3, commit 86640cf: release 1.2's RTL, built by one flow in both grades
 (``build/eyre_ddce/`` for 1,100 MHz, ``build/eyre_ddce_1250/`` for 1,250 MHz). Their sign-off and own
-checks are run 029, and run 030 rebuilt both from a clean checkout with the same figures. Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose
-floorplan, pins, grid and flow are the same, and each names its run. What release 1.3 changes for the SoC
+checks are run 029, and run 030 rebuilt both from a clean checkout with the same figures. Most figures
+further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose floorplan, pins, grid and flow
+are the same, and each names its run. What release 1.3 changes for the SoC
 is listed first. Where no run record holds a figure, we name the make target that printed it.
 
 Release 1.3
