@@ -97,7 +97,7 @@ Open (`tb/pending` lists the first item's four rows):
 
 The test command is `make ci`: the model's checks, the four-state reset simulation, the committed cases against the generator, and for each speed grade sign-off's functional checks (lock, design, bench, coverage, mutants, and the planted faults), the flow through placement with its own checks, equivalence of the placed netlist to the RTL and sign-off's early constraint checks. Its last line counts the steps that passed and failed.
 
-`SPEED_GRADE=1250` on any make command below selects the 1,250 MHz grade; the default is 1100.
+`SPEED_GRADE=1250` selects the 1,250 MHz grade for the stage, hand-off, bench and check commands; the default is 1100. `make ci` and `make signoff` run both grades.
 
 | command | what it does |
 | --- | --- |
