@@ -159,17 +159,20 @@ clock-report: $(BUILD)/6_final.odb
 	CLOCK_REPORT_DB=$(BUILD)/6_final.odb CLOCK_REPORT_FILE=$(BUILD)/clock_report.txt $(LAYOUT) scripts/clock_report.tcl
 
 # Endpoints within PATH_CLASSES_SLACK ps of failing on the routed design, by class, at the slow and fast corners
-# on the hand-off parasitics, with the worst path of each class in path_classes.CORNER.txt.
+# on the hand-off parasitics, with the worst path of each class in path_classes.CORNER.txt. PATH_CLASSES_CLOCK
+# keeps the paths of one clock alone.
 PATH_CLASSES_SLACK ?= 60
+PATH_CLASSES_CLOCK ?=
 
 path-classes: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
 	@for corner in slow fast; do \
+	    name=path_classes$(if $(PATH_CLASSES_CLOCK),_$(PATH_CLASSES_CLOCK)).$$corner; \
 	    PATH_CLASSES_CORNER=$$corner PATH_CLASSES_SLACK=$(PATH_CLASSES_SLACK) PATH_CLASSES_DB=$(BUILD)/6_final.odb \
-	    PATH_CLASSES_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef PATH_CLASSES_REPORT=$(BUILD)/path_classes.$$corner.txt \
-	    $(LAYOUT) scripts/path_classes.tcl > $(BUILD)/path_classes.$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/path_classes.$$corner.log; exit 1; }; \
-	    sed -n '/^corner /,$$p' $(BUILD)/path_classes.$$corner.log; \
+	    PATH_CLASSES_CLOCK=$(PATH_CLASSES_CLOCK) PATH_CLASSES_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef \
+	    PATH_CLASSES_REPORT=$(BUILD)/$$name.txt $(LAYOUT) scripts/path_classes.tcl > $(BUILD)/$$name.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$name.log; exit 1; }; \
+	    sed -n '/^corner /,$$p' $(BUILD)/$$name.log; \
 	done
 
 scan-report: $(BUILD)/6_final.odb

@@ -1,12 +1,13 @@
 source /opt/signoff/sdc.tcl
 
 # SPEED GRADE
-# SPEED_GRADE (1100 or 1250, in MHz) sets the core period and the budgets of the core interfaces, in ps.
-# The 1,250 MHz budgets are the 1,100 MHz ones times 800/909, rounded up to the next picosecond.
+# SPEED_GRADE (1100 or 1250, in MHz) sets both functional periods and the interface budgets, in ps. clk_cfg
+# runs at half the core clock. The 1,250 MHz budgets are the 1,100 MHz ones times 800/909 (clk_core) or
+# 1600/1818 (clk_cfg), rounded up to the next picosecond.
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1100}]
 set interface_ps [dict get {
-    1100 {period 909 fft_in 410 est_in 365 est_out 410 dec_in 500 dec_out 500 noise_out 455}
-    1250 {period 800 fft_in 361 est_in 322 est_out 361 dec_in 441 dec_out 441 noise_out 401}
+    1100 {period 909 fft_in 410 est_in 365 est_out 410 dec_in 500 dec_out 500 noise_out 455 cfg_period 1818 axi_in 730 axi_out 730}
+    1250 {period 800 fft_in 361 est_in 322 est_out 361 dec_in 441 dec_out 441 noise_out 401 cfg_period 1600 axi_in 643 axi_out 643}
 } $grade]
 set core_period [dict get $interface_ps period]
 
@@ -87,9 +88,9 @@ set_output_delay {*}$core -max [dict get $interface_ps noise_out] [get_ports noi
 set_output_delay {*}$core -min 0 [get_ports noise_*]
 set axi_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
-set_input_delay {*}$cfg -max 730 $axi_inputs
+set_input_delay {*}$cfg -max [dict get $interface_ps axi_in] $axi_inputs
 set_input_delay {*}$cfg -min 0 $axi_inputs
-set_output_delay {*}$cfg -max 730 $axi_outputs
+set_output_delay {*}$cfg -max [dict get $interface_ps axi_out] $axi_outputs
 set_output_delay {*}$cfg -min 0 $axi_outputs
 
 # CROSSINGS

@@ -31,8 +31,8 @@
     },
     {
       "port": "clk_cfg",
-      "period_ns": 1.818,
-      "target_ns": 1.818
+      "period_ns": 1.6,
+      "target_ns": 1.6
     }
   ],
   "reset": {

@@ -86,13 +86,37 @@ proc classify {end} {
     return [unit_of [instance_of $finish]]
 }
 
+# ONE CLOCK'S PATHS
+# With PATH_CLASSES_CLOCK set, only paths launched or captured by that clock are counted, crossings
+# included, each endpoint once at its worst path.
+set only_clock [expr {[info exists ::env(PATH_CLASSES_CLOCK)] ? $::env(PATH_CLASSES_CLOCK) : ""}]
+
+proc clock_endpoints {side clock limit} {
+    set worst [dict create]
+    foreach direction {-from -to} {
+        foreach end [find_timing_paths -path_delay $side $direction [get_clocks $clock] -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max $limit] {
+            set name [get_full_name [get_property $end endpoint]]
+            if {![dict exists $worst $name] || [get_property $end slack] < [get_property [dict get $worst $name] slack]} {
+                dict set worst $name $end
+            }
+        }
+    }
+    return [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} \
+        [dict values $worst]]
+}
+
 # WORST ENDPOINTS BY CLASS
 # Every endpoint below the slack limit is counted once, at its worst path.
 set report [open $::env(PATH_CLASSES_REPORT) w]
 puts [format "%-6s %-4s %-20s %9s %9s %9s %9s" corner side class worst endpoints failing tns]
 foreach side {max min} {
-    set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-        -slack_max $limit -sort_by_slack]
+    if {$only_clock eq ""} {
+        set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $limit -sort_by_slack]
+    } else {
+        set ends [clock_endpoints $side $only_clock $limit]
+    }
     set classes [dict create]
     foreach end $ends {
         set class [classify $end]

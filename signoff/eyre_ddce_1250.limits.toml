@@ -21,10 +21,12 @@ modes = ["func"]
 period_ns = 0.800
 uncertainty_ns = [0.008, 0.030]
 
+# clk_cfg stays at half the core clock, as in the 1,100 MHz grade: 625 MHz here. A block closed at this
+# period also serves a configuration bus at 550 MHz.
 [[timing.clock]]
 name = "clk_cfg"
 modes = ["func"]
-period_ns = 1.818
+period_ns = 1.600
 uncertainty_ns = [0.008, 0.050]
 
 [[timing.clock]]
@@ -39,8 +41,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.050]
 
-# Interface budgets on clk_core keep their share of the period: each is the 1,100 MHz grade's
-# figure times 800/909, rounded up to the next picosecond. AXI4-Lite stays on clk_cfg, unchanged.
+# Interface budgets keep their share of their clock's period: each is the 1,100 MHz grade's figure
+# times 800/909 (clk_core) or 1600/1818 (clk_cfg, AXI4-Lite), rounded up to the next picosecond.
 [[timing.port]]
 name = "fft_*"
 modes = ["func"]
@@ -74,8 +76,8 @@ load_ff = 10
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.730]
-output_ns = [0.0, 0.730]
+input_ns = [0.0, 0.643]
+output_ns = [0.0, 0.643]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -53,8 +53,8 @@ output_ns = [0.0, 0.401]
 [[timing.port]]
 name = "axi_*"
 modes = ["shift"]
-input_ns = [0.0, 0.73]
-output_ns = [0.0, 0.73]
+input_ns = [0.0, 0.643]
+output_ns = [0.0, 0.643]
 
 # POWER
 # Release 1.2 drew 61.3 mW on the workload, 36.0 mW of it the assumed SRAM power. Its dynamic rest scaled to
