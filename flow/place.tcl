@@ -38,7 +38,8 @@ if {$step eq "global"} {
 }
 
 # REPAIR
-read_sdc constraints/reset_assertion.sdc
+# The reset assertion is repaired behind the clock tree, where the outputs' budgets hold the real clock
+# arrival. Read here, it moves this placement and the tree that follows from it.
 estimate_parasitics -placement
 buffer_ports
 repair_design
