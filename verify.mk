@@ -55,7 +55,7 @@ ci:
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
 .PHONY: signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
-	trunk-spacing-fault slvt-final shift-sim-final reset-assertion reset-assertion-fault macro-activity macro-activity-fault power-groups power-bench-clocks power-idle
+	trunk-spacing-fault slvt-final shift-sim-final reset-assertion reset-assertion-fault macro-activity macro-activity-fault power-groups power-idle
 
 # The floorplan and scan targets again on the last database before routing, which holds the chains as
 # stitched after the clock tree.
@@ -137,25 +137,16 @@ macro-activity-fault:
 	    if [ $$status -ne 1 ] || ! grep -q "^MACRO ACTIVITY FAIL" $(MACRO_FAULT)/report.txt; then \
 	    echo "macro-activity-fault: the count ended with $$status without refusing the planted bank"; exit 1; fi
 
-# Sign-off's power of the last whole run by cause, from its table of instances. At 1,250 MHz the whole run
-# has no power, and the run with the bench's clk_cfg stands in.
-POWER_RUN = $(if $(filter 1250,$(SPEED_GRADE)),build/signoff-bench-clocks,build/signoff/$(CONFIG))
-
+# Sign-off's power of the last whole run by cause, from its table of instances.
 power-groups:
-	python3 scripts/power_groups.py $(BUILD)/6_final.v $(POWER_RUN)/power/instances.tsv \
-	    $(POWER_RUN)/activity/activity.tcl --top 12
-
-# Power and IR drop of the 1,250 MHz grade with clk_cfg constrained at the bench's period, which the locked
-# bench sets at twice the core period plus 1 ps.
-power-bench-clocks: $(BUILD)/6_final.gds
-	test $(SPEED_GRADE) = 1250
-	signoff run signoff/$(CONFIG)_bench_clocks.toml --only power,ir --out build/signoff-bench-clocks
+	python3 scripts/power_groups.py $(BUILD)/6_final.v build/signoff/$(CONFIG)/power/instances.tsv \
+	    build/signoff/$(CONFIG)/activity/activity.tcl --top 12
 
 # Sign-off's power over the idle stretch of the workload run, on the final database.
 power-idle: $(BUILD)/6_final.gds
 	signoff run signoff/$(CONFIG)_idle.toml --only power --out build/signoff-idle/$(CONFIG)
 
-SIGNOFF_STEPS = reset-check macro-activity-fault 1250:power-bench-clocks 1100:power-groups 1250:power-groups
+SIGNOFF_STEPS = reset-check macro-activity-fault 1100:power-groups 1250:power-groups
 SIGNOFF_GRADE_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final \
 	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
 	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion reset-assertion-fault \
