@@ -10,7 +10,7 @@ Ports
 port                              dir     width   clock      meaning
 ================================  ======  ======  =========  ==================================================================
 ``clk_core``                      in      1                  core clock, 909 ps or 800 ps by speed grade
-``clk_cfg``                       in      1                  1,818 ps register clock, asynchronous to ``clk_core``
+``clk_cfg``                       in      1                  register clock, 1,818 ps or 1,600 ps by speed grade, asynchronous to ``clk_core``
 ``rst_core_n``                    in      1                  core reset, active low, asynchronous assertion
 ``rst_cfg_n``                     in      1                  register reset, active low, asynchronous assertion
 ``fft_valid``                     in      1       clk_core   beat present

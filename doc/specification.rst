@@ -1,7 +1,7 @@
 Eyre-DDCE specification
 =======================
 
-Eyre-DDCE refines the per-tone channel estimates of four receive chains from the decisions of the SIG decoder. The block stores the two symbols of the current preamble field, rebuilds what the transmitter sent from the decoded bits, and folds the new observations into the stored estimate with a weight set by how many observations the tone already holds. It serves up to 320 MHz (16 subchannels of 20 MHz, 56 tones each, 896 tones) and runs in ASAP7 as one flat hard macro, ``eyre_ddce``, with twelve SRAM macros, in two speed grades with the core clock at 1.1 GHz or 1.25 GHz and the configuration clock at 550 MHz. Latencies are stated in core cycles, so they hold in either grade.
+Eyre-DDCE refines the per-tone channel estimates of four receive chains from the decisions of the SIG decoder. The block stores the two symbols of the current preamble field, rebuilds what the transmitter sent from the decoded bits, and folds the new observations into the stored estimate with a weight set by how many observations the tone already holds. It serves up to 320 MHz (16 subchannels of 20 MHz, 56 tones each, 896 tones) and runs in ASAP7 as one flat hard macro, ``eyre_ddce``, with twelve SRAM macros, in two speed grades with the core clock at 1.1 GHz or 1.25 GHz and the configuration clock at up to 550 MHz or 625 MHz, asynchronous to the core clock. Latencies are stated in core cycles, so they hold in either grade.
 
 Ports, registers and the order of colliding requests are in the interface document (Eyre-DDCE interface). This document fixes the function, the number formats and the structure.
 
