@@ -47,3 +47,8 @@ grade-1100,86640cf,6,54,whole sign-off with --record (PASS; power 61.42 mW again
 grade-1250,86640cf,6,54,whole sign-off with --record (FAIL: goals; open: bench clk_cfg, power, ir; stand-in power 69.66 mW against the 75 mW goal),44.11,0.00,9.43,0,0,33388,62271,029-speed-grades.rst
 release-1.3-clean-1100,86640cf,6,54,make signoff with the release bars from a clean checkout (PASS),96.48,0.00,9.78,0,0,33477,63109,030-release-1.3-clean-checkout.rst
 release-1.3-clean-1250,86640cf,6,54,make signoff with the release bars from a clean checkout (FAIL on the four tb/pending items only),44.11,0.00,9.43,0,0,33388,62271,030-release-1.3-clean-checkout.rst
+release-1.3-1250-at-cfg-1600ps,86640cf,6,54,release 1.3's 1250 MHz final database rebuilt and timed with clk_cfg at 1.6 ns and AXI budgets of 643 ps (clk_cfg paths only; worst setup +140.5 ps SS),44.11,0.00,9.43,0,0,33388,62271,031-release-1.4.rst
+grade-1100,da6995d,6,54,whole sign-off with --record (PASS; power 61.25 mW against the 65 mW goal),75.13,0.00,9.68,0,0,33354,62076,031-release-1.4.rst
+grade-1250,da6995d,6,54,whole sign-off with --record (PASS; power 69.79 mW against the 75 mW goal),44.51,0.00,9.59,0,0,33456,63003,031-release-1.4.rst
+release-1.4-clean-1100,559aa12,6,54,make signoff with the release bars from a clean checkout (PASS),75.13,0.00,9.68,0,0,33354,62076,032-release-1.4-clean-checkout.rst
+release-1.4-clean-1250,559aa12,6,54,make signoff with the release bars from a clean checkout (PASS),44.51,0.00,9.59,0,0,33456,63003,032-release-1.4-clean-checkout.rst
