@@ -2,17 +2,65 @@ Eyre-DDCE integration notes
 ===========================
 
 ``eyre_ddce`` is one flat hard macro in ASAP7 with about 62,000 standard cells and twelve SRAM macros. It
-comes in two speed grades, with ``clk_core`` at 1.1 GHz or 1.25 GHz, and ``clk_cfg`` at 550 MHz in both.
+comes in two speed grades, with ``clk_core`` at 1.1 GHz and ``clk_cfg`` at up to 550 MHz, or ``clk_core`` at
+1.25 GHz and ``clk_cfg`` at up to 625 MHz.
 The SoC places two copies, one for each radio. These notes give what the SoC needs to place, supply, route
 over, time and test the block. Ports and their protocols are in the interface document (Eyre-DDCE
 interface).
 
-The design is release 1.3, commit 86640cf: release 1.2's RTL, built by one flow in both grades
-(``build/eyre_ddce/`` for 1,100 MHz, ``build/eyre_ddce_1250/`` for 1,250 MHz). Their sign-off and own
-checks are run 029, and run 030 rebuilt both from a clean checkout with the same figures. Most figures
-further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose floorplan, pins, grid and flow
-are the same, and each names its run. What release 1.3 changes for the SoC
-is listed first. Where no run record holds a figure, we name the make target that printed it.
+The design is release 1.4, commit 559aa12: release 1.2's RTL, built by one flow in both grades
+(``build/eyre_ddce/`` for 1,100 MHz, ``build/eyre_ddce_1250/`` for 1,250 MHz), both signed off. Their
+sign-off and own checks are run 031, and run 032 rebuilt both from a clean checkout with the same figures.
+Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose floorplan, pins,
+grid and flow are the same, and each names its run. What releases 1.4 and 1.3 change for the SoC is listed
+first. Where no run record holds a figure, we name the make target that printed it.
+
+Release 1.4
+-----------
+
+Release 1.4 signs off both grades. ``clk_cfg`` runs at up to half the core clock in each:
+
+==========================  ==========================  ==========================
+                            1,100 MHz                   1,250 MHz
+==========================  ==========================  ==========================
+``clk_core``                909 ps                      800 ps
+``clk_cfg``, up to          550 MHz (1,818 ps)          625 MHz (1,600 ps)
+AXI4-Lite budgets           730 ps in and out           643 ps in and out
+==========================  ==========================  ==========================
+
+A 1,250 MHz block also serves a configuration bus at 550 MHz with 730 ps budgets, since hold does not
+depend on the period and the crossings are bounded by one core period. Either grade remains a drop-in for
+release 1.2: ports, pin shapes, pin order, outline, symmetry, supply pins and the M8 and M9 obstructions are
+unchanged (``make abstract-compare``), and the reserved M7 tracks stay free (1,214 of 1,214 in both). The
+function and the bench are the same. For the SoC:
+
+- At 1,250 MHz, drive ``clk_cfg`` at 1,600 ps or slower and meet 643 ps on the AXI4-Lite ports. The other
+  points of Release 1.3 stand for that grade, with ``clk_cfg`` no longer at 1,818 ps.
+- The hand-off SDCs of each grade carry its ``clk_cfg`` period and AXI4-Lite budgets. The Liberty views of
+  the 1,250 MHz grade are written at 1,600 ps.
+- Both grades are new builds. The 1,100 MHz grade has release 1.2's placement and clock tree again, and
+  the 1,250 MHz grade a new netlist and layout, so the netlist, parasitics, views and chain list of the
+  grade that is placed must be taken from this release.
+- Power, IR drop and the power goal of the 1,250 MHz grade are sign-off's own figures now, not a stand-in.
+
+The whole sign-off of each grade and the own checks (runs 031 and 032):
+
+==========================================  ======================  ======================  ========================
+figure                                      1,100 MHz               1,250 MHz               release 1.3,
+                                                                                            1,100 / 1,250 MHz
+==========================================  ======================  ======================  ========================
+setup slack at SS / FF, ps                  +75.1 / +194.5          +44.5 / +162.4          +96.5 / +44.1 (SS)
+hold slack at SS / FF, ps                   +21.2 / +9.7            +25.1 / +9.6            +9.8 / +9.4 (FF)
+``clk_core`` insertion at SS, mean / late   312.5 / 329.7 ps        298.8 / 327.3 ps        285 / 304, 293 / 309
+``clk_core`` skew at SS / FF                35.9 / 19.1 ps          48.1 / 24.5 ps          38.7 / 28.4, 34.0 / 22.8
+SRAM clock lead at SS                       51 to 82 ps             57 to 74 ps             53 to 81, 56 to 79 ps
+reset to ``est_req_ready``, slack at SS     151.6 ps of 499         163.3 ps of 439         158.1, 140.0 ps
+cells, synthesized cells                    62,076, 56,054          63,003, 56,254          63,109, 62,271 placed
+hold buffers, SLVT share                    2,124, 0.8%             2,415, 3.3%             2,852, 1,785 buffers
+power on the workload, TT                   61.3 mW                 69.8 mW                 61.4, 69.7 mW (stand-in)
+static IR drop, worse rail                  0.56%                   0.62%                   0.45, 0.58% (stand-in)
+timing views against the routed design      within 1.5 ps           within 1.3 ps           1.4, 1.8 ps
+==========================================  ======================  ======================  ========================
 
 Release 1.3
 -----------
@@ -40,10 +88,11 @@ that is placed. The views of one grade do not describe the other.
 
 At 1,250 MHz the SoC must:
 
-- Drive ``clk_core`` with a period of 800 ps. ``clk_cfg`` stays at 1,818 ps, and shift mode at 10 ns.
+- Drive ``clk_core`` with a period of 800 ps. ``clk_cfg`` stays at 1,818 ps (1,600 ps from release 1.4), and
+  shift mode at 10 ns.
 - Meet the scaled budgets of the core interfaces (see Port budgets), each the 1,100 MHz figure times
   800/909, rounded up: FFT input 361 ps, estimate request in 322 ps and out 361 ps, decoded bits 441 ps
-  both ways, noise output 401 ps. AXI4-Lite keeps 730 ps both ways.
+  both ways, noise output 401 ps. AXI4-Lite keeps 730 ps both ways (643 ps from release 1.4).
 - Bound the raw resets' arrival by 800 ps less the path inside the block, as for 1,100 MHz with 909 ps.
 - Budget the power and the supply for the faster clock. The specification's assumed SRAM power rises from
   36.0 to 41.0 mW with the clock, and the block draws 69.7 mW on the workload against 61.4 mW at
@@ -67,11 +116,8 @@ static IR drop, worse rail                  0.45%                   0.58%       
 timing views against the routed design      within 1.4 ps           within 1.8 ps           within 1.4 ps
 ==========================================  ======================  ======================  ================
 
-The 1,250 MHz figures of power and IR drop come from ``make power-bench-clocks``, not from the whole
-sign-off run, since the locked testbench runs ``clk_cfg`` at twice the core period plus 1 ps (1.601 ns at
-800 ps), which sign-off's power does not accept against the 1,818 ps of the constraints. That run constrains
-``clk_cfg`` at the bench's 1.601 ns, so the configuration side is counted 14% faster than in the SoC and
-the figures are slightly high.
+The 1,250 MHz figures of power and IR drop of release 1.3 were a stand-in with ``clk_cfg`` constrained at
+the bench's 1.601 ns. Release 1.4 replaces them with sign-off's own (see Release 1.4).
 
 Both grades now hold each ready output's fall on a reset within its budget by construction: the flow's
 repair times the reset through the synchronizers' set pins (see Resets). Release 1.2 had that margin only
@@ -467,14 +513,15 @@ AXI4-Lite outputs                                   clk_cfg   out 730           
 ``scan_out``                                        chain's   out 30% of period  +170.2, +43.2      +149.7, +49.5
 ==================================================  ========  =================  =================  =================
 
-At 1,250 MHz the scan ports' functional budget is 240 ps on ``clk_core``, and shift mode keeps each grade's
+At 1,250 MHz ``clk_cfg`` runs at 1,600 ps and the AXI4-Lite budgets are 643 ps both ways. The scan ports'
+functional budget is 240 ps on ``clk_core`` and 480 ps on ``clk_cfg``, and shift mode keeps each grade's
 functional budgets on its 10 ns clocks.
 
-In functional mode ``clk_core`` has a period of 909 ps and ``clk_cfg`` of 1,818 ps, and in shift mode both run
-at 10 ns. The scan ports' functional budget is 272.7 ps on ``clk_core`` and 545.4 ps on ``clk_cfg``. The worst
+In functional mode at 1,100 MHz ``clk_core`` has a period of 909 ps and ``clk_cfg`` of 1,818 ps, and in shift
+mode both run at 10 ns. The scan ports' functional budget is 272.7 ps on ``clk_core`` and 545.4 ps on ``clk_cfg``. The worst
 AXI4-Lite setup path of both groups is the same combinational path, from ``axi_awvalid`` or ``axi_wvalid`` to
 ``axi_awready`` or ``axi_wready`` (Eyre-DDCE interface, AXI4-Lite), which uses both 730 ps budgets in one
-period of ``clk_cfg``. Both SDC files source the sign-off procedure that finds the port registers' mean
+period of ``clk_cfg`` (both 643 ps budgets in 1,600 ps at 1,250 MHz, +144.4 ps at SS in run 031). Both SDC files source the sign-off procedure that finds the port registers' mean
 arrival (``at_mean_arrival``). A tool without it needs each such budget written against the clock itself,
 with the arrival of the reference register added (see Timing views).
 
@@ -517,29 +564,32 @@ reset also clears at once, through each synchronizer's asynchronous set. The arr
 edge at the reset pin, and the budget is the output's clock period less its output budget, so a reset
 asserted at a clock edge has lowered the output before the SoC's register samples it at the next edge.
 Sign-off's timer stops at set pins, so ``constraints/reset_assertion.sdc``, which the flow reads after
-``func.sdc`` in every repair, turns on the set and clear arcs and bounds each of these outputs by that
+``func.sdc`` in every repair behind the clock tree, turns on the set and clear arcs and bounds each of these outputs by that
 budget, and the repair works on them like any other path. ``make reset-assertion`` times the routed design
 the same way, one session per corner, and fails where the constraints' bound differs from the budget. On
-release 1.3 (run 029), at SS:
+release 1.4 (run 032), at SS:
 
 =================  ==========  ======  ========  ==========  ======  ========
 output             1,100 MHz                     1,250 MHz
 -----------------  ----------------------------  ----------------------------
 \                  budget, ps  path    slack     budget, ps  path    slack
 =================  ==========  ======  ========  ==========  ======  ========
-``est_req_ready``  499         340.9   158.1     439         299.0   140.0
-``dec_ready``      409         261.5   147.5     359         259.5   99.5
-``axi_arready``    1,088       198.1   889.9     1,088       220.5   867.5
-``axi_awready``    1,088       170.7   917.3     1,088       142.7   945.3
-``axi_wready``     1,088       165.8   922.2     1,088       138.5   949.5
-``axi_bvalid``     1,088       356.3   731.7     1,088       257.0   831.0
-``axi_rvalid``     1,088       188.5   899.5     1,088       206.3   881.7
+``est_req_ready``  499         347.4   151.6     439         275.7   163.3
+``dec_ready``      409         268.4   140.6     359         202.6   156.4
+``axi_arready``    1,088       235.6   852.4     957         278.0   679.0
+``axi_awready``    1,088       206.9   881.1     957         152.0   805.0
+``axi_wready``     1,088       201.3   886.7     957         147.9   809.1
+``axi_bvalid``     1,088       445.1   642.9     957         292.7   664.3
+``axi_rvalid``     1,088       226.9   861.1     957         264.8   692.2
 =================  ==========  ======  ========  ==========  ======  ========
 
-At FF every slack is larger (``est_req_ready``: 313.2 ps at 1,100 MHz, 265.0 ps at 1,250 MHz). Before the
-flow worked on these paths, release 1.2 kept 39.6 ps for ``est_req_ready`` at SS and the build of run 025
-0.8 ps, and release 1.2 timed at 800 ps would have missed by 20.4 ps: the path ran through two hold buffers
-on the synchronized reset that the repair placed without seeing it.
+At FF every slack is larger (``est_req_ready``: 303.1 ps at 1,100 MHz, 282.1 ps at 1,250 MHz). The paths
+through the set and clear arcs into register data pins and clock gate enables are cut in these constraints:
+a register or gate that takes the assertion one edge late still leaves reset with the rest, since the
+synchronized reset holds until the second edge after the release. Release 1.3 read the bound at placement
+too, which moved that placement and its tree (run 031). Before the flow worked on these paths, release 1.2
+kept 39.6 ps for ``est_req_ready`` at SS, and timed at 800 ps it would have missed by 20.4 ps: the path ran
+through two hold buffers on the synchronized reset that the repair placed without seeing it.
 
 Scan
 ----
@@ -677,8 +727,8 @@ is shared between the two levels. The block uses 0.57% (3.98 mV of 17.5 mV at 0.
 SoC's grid 1.93% (13.5 mV) at each copy of the block. At 0.70 V the block's 61.3 mW is about 88 mA on each
 rail. The combined drop is for the SoC to compute (see Not checked).
 
-Release 1.3 draws, at TT on the same workload run and on its idle tail (from 25,660 ns at 1,100 MHz and
-from 22,575 ns at 1,250 MHz, 483 cycles each), in mW (run 029):
+Release 1.4 draws, at TT on the same workload run and on its idle tail (from 25,660 ns at 1,100 MHz and
+from 22,575 ns at 1,250 MHz, 483 cycles each), in mW (sign-off's power in runs 031 and 032):
 
 ========================================  ==========  ==========  ==========  ==========
 part                                      1,100 MHz   1,250 MHz   1,100 MHz   1,250 MHz
@@ -686,18 +736,18 @@ part                                      1,100 MHz   1,250 MHz   1,100 MHz   1,
 ========================================  ==========  ==========  ==========  ==========
 SRAMs, from their typical views           10.70       11.96       1.55        1.55
 SRAMs, assumed by the specification       36.00       41.00       36.00       41.00
-standard cells                            14.72       16.70       6.86        7.85
-total                                     61.42       69.66       44.41       50.40
-total without the assumed SRAM power      25.42       28.66       8.41        9.40
+standard cells                            14.55       16.83       6.84        7.90
+total                                     61.25       69.79       44.39       50.45
+total without the assumed SRAM power      25.25       28.79       8.39        9.45
 ========================================  ==========  ==========  ==========  ==========
 
 At 1,250 MHz the specification's assumed figures scale with the clock to 4.55 mW for each 256x256 macro and
 2.85 mW for each 256x128 macro. They are constants, which sign-off adds whatever the macros do, so over the
 idle tail they make up most of the figure although the gated SRAMs are not clocked there. Without them the
-block draws 8.4 mW idle at 1,100 MHz and 9.4 mW at 1,250 MHz. The 1,250 MHz figures come from
-``make power-bench-clocks`` (see Release 1.3) and count the configuration side at the bench's 625 MHz. At
-those powers the static IR drop on the worse rail is 0.45% at 1,100 MHz and 0.58% at 1,250 MHz, with the
-same ideal supply on the M9 straps as below.
+block draws 8.4 mW idle at 1,100 MHz and 9.5 mW at 1,250 MHz. At the workload's power the static IR drop on
+the worse rail is 0.56% at 1,100 MHz and 0.62% at 1,250 MHz (VDD, 3.95 and 4.37 mV), with the same ideal
+supply on the M9 straps as below. Release 1.3's 1,250 MHz figures (69.66 mW, 0.58%) were a stand-in with
+``clk_cfg`` constrained at the bench's period.
 
 Figures that are estimates
 --------------------------
