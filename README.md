@@ -1,57 +1,58 @@
 # Eyre-DDCE
 
-Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7, with six update lanes, about 62,000 cells and twelve SRAM macros, in two speed grades: `clk_core` at 1.1 GHz and at 1.25 GHz, with `clk_cfg` at 550 MHz in both. The current commit is release 1.3: release 1.2's RTL built in both grades by one flow (`make gds` and `make SPEED_GRADE=1250 gds`), with the same outline, pins, abstract and function, so either grade drops into the same place.
+Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7, with six update lanes, about 62,000 cells and twelve SRAM macros, in two speed grades: `clk_core` at 1.1 GHz with `clk_cfg` at up to 550 MHz, and `clk_core` at 1.25 GHz with `clk_cfg` at up to 625 MHz. The current commit is release 1.4: release 1.2's RTL built in both grades by one flow (`make gds` and `make SPEED_GRADE=1250 gds`), with the same outline, pins, abstract and function, so either grade drops into the same place, and both grades signed off.
 
 ![layout](runs/layout.png)
 
-The layout of the 1,100 MHz grade of release 1.3 (`make layout-picture`, `flow/picture.tcl`; the 1,250 MHz grade differs only in its cells): SRAM macros in pale green, signal pins as green and lime marks on the south and east edges, port cells in yellow, other standard cells in magenta and the clock trunk above the leaf level in cyan. Signal wires and the supply grid are left out.
+The layout of the 1,100 MHz grade of release 1.4 (`make layout-picture`, `flow/picture.tcl`; the 1,250 MHz grade differs only in its cells): SRAM macros in pale green, signal pins as green and lime marks on the south and east edges, port cells in yellow, other standard cells in magenta and the clock trunk above the leaf level in cyan. Signal wires and the supply grid are left out.
 
 ## Targets and results
 
-Release 1.3 is commit 86640cf (later commits add records, documents and tool notes only), judged by `signoff run` with `--record` on each grade and by the own checks of `make signoff`, 18 of 18 at each grade (runs/029-speed-grades.rst). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 86640cf rebuilt both grades with the same figures, and 46 of its 47 steps passed (runs/030-release-1.3-clean-checkout.rst). The 1,100 MHz grade has **SIGNOFF PASS** with the release bars. The 1,250 MHz grade is **not signed off**, and its whole sign-off is the one step that failed there: every timing, layout, deck and function check passes, but the locked testbench runs `clk_cfg` at twice the core period plus 1 ps (1.601 ns at 800 ps), faster than the 1.818 ns that sign-off's power accepts, so its power, IR drop and power goal have no sign-off figure, and its bench item on `clk_cfg` fails. These stand in `tb/pending`, and `make power-bench-clocks` measures power and drop with `clk_cfg` constrained at the bench's period instead (marked stand-in below). Release 1.2's column is run 027. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Release 1.4 is commit 559aa12 (later commits add records and documents only). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it with an empty HOME built both grades to GDS and gave **SIGNOFF PASS** for each, the 1,100 MHz grade with 30 items passed and the 1,250 MHz grade with 30 items passed, every own check passing and the hand-off views of each grade checked against its flat timing, 46 steps in 153 minutes (runs/032-release-1.4-clean-checkout.rst). Power, IR drop and the power goal of the 1,250 MHz grade are sign-off's own now. The same figures came from `signoff run` with `--record` on each grade (runs/031-release-1.4.rst). `tb/pending` is empty. Release 1.3's column is run 029, whose 1,250 MHz power and IR drop were a stand-in with `clk_cfg` at the bench's period. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
-| target | specification | 1,100 MHz (run 029) | 1,250 MHz (run 029) | release 1.2 (run 027) | source |
+| target | specification | 1,100 MHz (run 031) | 1,250 MHz (run 031) | release 1.3, 1,100 / 1,250 MHz (run 029) | source |
 | --- | --- | --- | --- | --- | --- |
-| `clk_core` period | 909 ps, or 800 ps in the 1,250 MHz grade | 909 ps | 800 ps | 909 ps | constraints |
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more | +96.5 ps (SS), +210.6 ps (FF) | +44.1 ps (SS), +161.0 ps (FF) | +90.7 ps (SS), +202.2 ps (FF) | sign-off slack |
-| hold at SS and FF | slack 0 or more | +26.0 ps (SS), +9.8 ps (FF) | +25.3 ps (SS), +9.4 ps (FF) | +26.2 ps (SS), +10.1 ps (FF) | sign-off slack |
-| clk_cfg 1,818 ps, asynchronous to clk_core | met | met | met | met | sign-off slack, crossings |
-| port budgets | 1,100 MHz figures, or scaled by 800/909 | met | met | met | sign-off slack, `make handoff` |
-| clk_core skew | 80 ps | 38.7 ps (SS), 28.4 ps (FF) | 34.0 ps (SS), 22.8 ps (FF) | 34.6 ps (SS), 18.8 ps (FF) | `make clock-report` |
-| clk_core insertion delay | 350 ps | 285 ps mean, 304 ps latest (SS) | 293 ps mean, 309 ps latest (SS) | 312 ps mean, 329 ps latest (SS) | same |
-| port registers off their mean | 5% of the period or 30 ps | 21.0 ps | 16.2 ps | 15.7 ps | sign-off clocks |
-| SRAM clock lead over the registers' mean, slew at the macro pin | aimed at 70 ps (plan), slew 227 ps (macro view) | 53 to 81 ps, 62 to 65 ps (SS) | 56 to 79 ps, 62 to 64 ps (SS) | 51 to 82 ps, 62 to 64 ps (SS) | `make clock-report` |
+| `clk_core` period | 909 ps, or 800 ps in the 1,250 MHz grade | 909 ps | 800 ps | 909 / 800 ps | constraints |
+| `clk_cfg` period, asynchronous to `clk_core` | 1,818 ps, or 1,600 ps in the 1,250 MHz grade | 1,818 ps, met | 1,600 ps, met | 1,818 ps in both | sign-off slack, crossings |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more | +75.1 ps (SS), +194.5 ps (FF) | +44.5 ps (SS), +162.4 ps (FF) | +96.5 / +44.1 ps (SS) | sign-off slack |
+| hold at SS and FF | slack 0 or more | +21.2 ps (SS), +9.7 ps (FF) | +25.1 ps (SS), +9.6 ps (FF) | +9.8 / +9.4 ps (FF) | sign-off slack |
+| port budgets | 1,100 MHz figures; core ones scaled by 800/909 and AXI4-Lite ones by 1600/1818 at 1,250 MHz | met | met (AXI4-Lite 643 ps) | met (AXI4-Lite 730 ps) | sign-off slack, `make handoff` |
+| clk_core skew | 80 ps | 35.9 ps (SS), 19.1 ps (FF) | 48.1 ps (SS), 24.5 ps (FF) | 38.7 / 34.0 ps (SS), 28.4 / 22.8 ps (FF) | `make clock-report` |
+| clk_core insertion delay | 350 ps | 312.5 ps mean, 329.7 ps latest (SS) | 298.8 ps mean, 327.3 ps latest (SS) | 304 / 309 ps latest (SS) | same |
+| port registers off their mean | 5% of the period or 30 ps | 15.4 ps | 27.1 ps (limit 40 ps) | 21.0 / 16.2 ps | `make clock-report` |
+| SRAM clock lead over the registers' mean, slew at the macro pin | aimed at 70 ps (plan), slew 227 ps (macro view) | 51 to 82 ps | 57 to 74 ps | 53 to 81 / 56 to 79 ps (SS) | `make clock-report` |
 | scan shift at 100 MHz, chains of at most 300 flops | 300 | 54 chains, longest 292, every chain flushed | same | same | `make shift-sim-final` |
-| SLVT share of cells | 35% | 0.5% | 1.5% | 0.4% | `make slvt-final` |
-| static IR drop per rail | 2.5% | 0.45% (3.14 mV) | 0.58% (4.09 mV), stand-in | 0.57% (3.98 mV) | sign-off ir, `make power-bench-clocks` |
-| power on the workload, TT | 65 mW, 75 mW at 1,250 MHz (own goals) | 61.4 mW (46.7 mW in the macros, 36.0 of it assumed) | 69.7 mW (53.0 mW in the macros, 41.0 of it assumed), stand-in | 61.3 mW | sign-off power |
-| power over the workload's idle tail, TT | not specified | 44.4 mW, 8.4 mW without the assumed SRAM power | 50.4 mW, 9.4 mW without it, stand-in | 44.4 mW | `make power-idle` |
+| SLVT share of cells | 35% | 0.8% | 3.3% | 0.5% / 1.5% | `make slvt-final` |
+| static IR drop per rail | 2.5% | 0.56% (3.95 mV) | 0.62% (4.37 mV) | 0.45% / 0.58% (stand-in) | sign-off ir |
+| power on the workload, TT | 65 mW, 75 mW at 1,250 MHz (own goals) | 61.3 mW (46.7 mW in the macros, 36.0 of it assumed) | 69.8 mW (53.0 mW in the macros, 41.0 of it assumed) | 61.4 / 69.7 mW (stand-in) | sign-off power, goals |
+| power over the workload's idle tail, TT | not specified | 44.4 mW, 8.4 mW without the assumed SRAM power | 50.5 mW, 9.4 mW without it | 44.4 / 50.4 mW (stand-in) | `make power-idle` |
 | field latency | 800 cycles | 613 cycles | 613 cycles | 613 cycles | bench workload |
 | estimate read latency outside an update | 5 cycles | 4 cycles | 4 cycles | 4 cycles | bench workload |
 | pass issue cycles, lanes | 598, lanes x cycles 3,593 | 598 at 6 lanes, 3,588 | same | same | bench workload |
 | macro area | 22,400 to 22,415 um2 | 22,408 um2 | 22,408 um2 | 22,408 um2 | sign-off goals |
 | die area (outline fixed at RTL freeze) | 60,350 to 60,400 um2 | 60,382 um2, 310.608 x 194.4 um (1.60:1) | same | same | sign-off goals |
 | starting utilization | 52% | 52.0% | 52.0% | 52.0% | floorplan stage, `make check-floorplan` |
-| manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings, non-leaf clock wire under double spacing | 0, 0, 0, 0 | 0, 0 um, 0, 0 um (worst spacing 0.073 um against 0.064) | same | same | `make check-rules-final` |
-| pins and abstract against release 1.2 | unchanged | outline, pins and supply obstructions equal, 1,214 of 1,214 reserved tracks free | same | equal to release 1.1 | `make abstract-compare`, `make handoff` |
-| timing views against the routed design | not specified | every interface group within 1.4 ps, both modes | within 1.8 ps | within 1.4 ps | `make handoff` |
-| reset assertion to the ready outputs | in the cycle the reset arrives | 158.1 ps to spare at SS (`est_req_ready`), repaired by the flow | 140.0 ps to spare at SS | 39.6 ps, as placement left it | `make reset-assertion` |
-| cells as placed | about 50,000 (estimate) | 63,109 (56,054 synthesized), 2,852 hold buffers | 62,271 (56,014), 1,785 hold buffers | 62,075 (56,054), 2,002 hold buffers | sign-off size, `make scan-report` |
-| bench, coverage, mutants | pass | 16 of 16 items, 100% lines, 99.7% branches, mutants 100% and 18 of 20 control | 15 of 16 items (the `clk_cfg` period, in `tb/pending`), same coverage and mutants | same as 1,100 MHz | sign-off bench, coverage, mutants |
+| manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings, non-leaf clock wire under double spacing | 0, 0, 0, 0 | 0, 0 um, 0, 0 um (worst spacing 0.073 um against 0.064) | 0, 0 um, 0, 0 um | same | `make check-rules-final` |
+| pins and abstract against release 1.2 | unchanged | outline, pins and supply obstructions equal, 1,214 of 1,214 reserved tracks free | same | same | `make abstract-compare`, `make handoff` |
+| timing views against the routed design | not specified | every interface group within 1.5 ps, both modes | within 1.3 ps | within 1.4 / 1.8 ps | `make handoff` |
+| reset assertion to the ready outputs | in the cycle the reset arrives | 151.6 ps to spare at SS (`est_req_ready`), repaired behind the tree | 163.3 ps to spare at SS | 158.1 / 140.0 ps | `make reset-assertion` |
+| cells as placed | about 50,000 (estimate) | 62,076 (56,054 synthesized), 2,124 hold buffers | 63,003 (56,254), 2,415 hold buffers | 63,109 / 62,271, 2,852 / 1,785 hold buffers | sign-off size, `make scan-report` |
+| bench, coverage, mutants | pass | 16 of 16 items, 100% lines, 99.7% branches, mutants 100% and 18 of 20 control | same | same, but 15 of 16 at 1,250 MHz | sign-off bench, coverage, mutants |
 | DRC, LVS, routing | clean | clean | clean | clean | sign-off drc, lvs, routing |
 
 ## Releases
 
-Each release is rebuilt and signed off from a clean checkout of its own commit with `make signoff SIGNOFF_FLAGS=--release`, with the kit and tools of tools/README.rst. Sign-off's lock check compares `tb/` with a locked copy of the testbench, which is release 1.1's bench as the source now holds it, and `signoff/` with the locked limits, which now include the 1,250 MHz grade's. Releases 1.0 and 1.1 keep release 1.0's bench in `tb/` (release 1.1 patches it in `build/eco/src/`), and releases 1.0 to 1.2 lack the 1,250 MHz limits file, so at those commits `signoff lock` fails; we ran only `signoff lock` there, not the whole `make signoff` again.
+Each release is rebuilt and signed off from a clean checkout of its own commit with `make signoff SIGNOFF_FLAGS=--release`, with the kit and tools of tools/README.rst. Sign-off's lock check compares `tb/` with a locked copy of the testbench, which is release 1.1's bench as the source now holds it, and `signoff/` with the locked limits, which now include the 1,250 MHz grade's. Releases 1.0 and 1.1 keep release 1.0's bench in `tb/` (release 1.1 patches it in `build/eco/src/`), releases 1.0 to 1.2 lack the 1,250 MHz limits file, and release 1.3 holds that file before its `clk_cfg` period and AXI4-Lite budgets changed, so at those commits `signoff lock` fails; we ran only `signoff lock` there, not the whole `make signoff` again.
 
 | release | commit | what it is | rebuilt and signed off by |
 | --- | --- | --- | --- |
 | 1.0 | cdf77fe (design of f48fb99) | the first design, built by `make gds` | `git checkout cdf77fe && make signoff SIGNOFF_FLAGS=--release` (runs/022) |
 | 1.1 | 197f044 | the decoder's check verdict, made as an ECO on release 1.0's routed database (`make eco`, views by `make eco-handoff` in `build/eco/handoff/`) | `git checkout 197f044 && make signoff SIGNOFF_FLAGS=--release`, which builds release 1.0 and then the ECO (runs/024) |
 | 1.2 | d51c713 (design of 569aca7) | release 1.1's function with gated SRAM clocks, a full implementation and a drop-in for release 1.1 | `git checkout d51c713 && make signoff SIGNOFF_FLAGS=--release` (runs/028) |
-| 1.3 | 86640cf | release 1.2's RTL in two speed grades, 1,100 and 1,250 MHz, each a drop-in for release 1.2 | `git checkout 86640cf && make signoff SIGNOFF_FLAGS=--release`, which builds and judges both grades (runs/030); the 1,250 MHz grade's whole sign-off stays open (see above) |
+| 1.3 | 86640cf | release 1.2's RTL in two speed grades, 1,100 and 1,250 MHz, each a drop-in for release 1.2 | `git checkout 86640cf && make signoff SIGNOFF_FLAGS=--release`, which builds and judges both grades (runs/030); the 1,250 MHz grade was not signed off there, and `signoff lock` now fails at that commit |
+| 1.4 | 559aa12 | release 1.3 with `clk_cfg` at 1,600 ps and AXI4-Lite budgets of 643 ps in the 1,250 MHz grade, and the reset assertion repaired behind the clock tree; both grades signed off, each a drop-in for release 1.2 | `git checkout 559aa12 && make signoff SIGNOFF_FLAGS=--release` (runs/032) |
 
-At release 1.3, `make handoff` writes the views of the 1,100 MHz grade into `build/handoff/` and `make SPEED_GRADE=1250 handoff` those of the 1,250 MHz grade into `build/handoff_1250/`, each from its own final database:
+At release 1.4, `make handoff` writes the views of the 1,100 MHz grade into `build/handoff/` and `make SPEED_GRADE=1250 handoff` those of the 1,250 MHz grade into `build/handoff_1250/`, each from its own final database:
 
 | view | files |
 | --- | --- |
@@ -70,19 +71,22 @@ The RTL was frozen at commit e75b9cc. It changed since at commit 0cbbd78, to rem
 
 Closed:
 
+- release 1.4: the 1,250 MHz grade signed off with `clk_cfg` at 1,600 ps and AXI4-Lite budgets of 643 ps from its locked limits, with power (69.8 mW against the 75 mW goal), IR drop and idle power from sign-off's own runs; every `clk_cfg` path already met at 1.6 ns on release 1.3's database, and met again on the new build (runs/031); `tb/pending` emptied, and the power stand-in with its configuration removed
+- the 1,100 MHz grade's extra hold buffers of release 1.3: reading the reset assertion at placement moved the placement and tree; the flow now reads it only behind the clock tree and cuts its paths into register data pins and gate enables, and that grade has release 1.2's placement and tree again (2,124 hold buffers, FF skew 19.1 ps; runs/031)
 - release 1.3: the 1,250 MHz grade planned from release 1.2's paths at 800 ps (implementation notes, Speed grades), with its power goal written before the build; both grades built from one RTL and flow, with the grade's constraints, configuration and build folders as the only difference; timing closed at 800 ps by repair alone (961 SLVT cells), and every own check passing at both grades, 18 of 18 each (runs/029)
-- the reset assertion met by construction: every repair of the flow times it through the synchronizers' set pins with each output's budget (`constraints/reset_assertion.sdc`), 140 to 158 ps to spare at SS, and `make reset-assertion-fault` refuses a late reset at both grades
+- the reset assertion met by construction: every repair behind the clock tree times it through the synchronizers' set pins with each output's budget (`constraints/reset_assertion.sdc`), 151.6 and 163.3 ps to spare at SS, and `make reset-assertion-fault` refuses a late reset at both grades
 - trunk nets that the router steps onto M5 are routed again around the step (runs/029)
 - release 1.2 (runs/027, runs/028), the source at release 1.1's function (runs/025, runs/026), and releases 1.0 and 1.1 (runs/022, runs/024)
 - the own checks on the routed design of each grade: manufacturability with its four figures, SLVT share, clock report with each macro's lead and slew, shift simulation of every chain, four-state reset simulation, floorplan and scan targets after placement, after the tree and on the routed DEF, the reserved tracks in the abstract, the abstract against release 1.2's, the timing views against the flat timing, the reset assertion, the macros' enabled cycles against the traffic, and the faults planted for the clock report, the abstract, the trunk spacing, the views, the floorplan check, the reset assertion and the enable count
 - the bench's twelve runs at six lanes, and on the RTL at LANES 7, 8, 9 and 10 (`make bench-lanes`, outside CI, last run on release 1.2's RTL, which is unchanged)
 
-Open (`tb/pending` lists the first item's four rows):
+Open (`tb/pending` is empty):
 
-- The 1,250 MHz grade is not signed off. The locked testbench runs `clk_cfg` at twice the core period plus 1 ps, 1.601 ns at 800 ps, and reads no plusarg for it. Sign-off's bench item on `clk_cfg` then fails, and its power check, which takes no clock of the workload faster than the constraints, gives no power, so IR drop and the 75 mW power goal have no figure either. `make power-bench-clocks` runs sign-off's power and IR checks with `clk_cfg` constrained at the bench's period as the stand-in (69.7 mW, 0.58%), which counts the configuration side at 625 MHz. A bench that takes the `clk_cfg` period as a plusarg would close this.
-- The block is larger than the planned 50,000 cells: about 56,000 after synthesis at the smallest accepted lane count, and 62,271 to 63,109 as placed, of which 15,615 are scan flops and 1,785 to 2,852 hold buffers. The specification keeps a planned size of about 67,000 with its reason (Eyre-DDCE specification, Sizes and margins).
-- The 1,100 MHz grade has 850 more hold buffers than release 1.2, since its new tree has more skew at FF (28.4 against 18.8 ps). Hold at FF is +9.8 ps against +10.1.
-- Most hold buffers on input ports sit behind `fft_*` (321 to 390), about three for each bit. The inputs' minimum delay is 0 at the registers' mean clock arrival, and their capturing registers can be clocked later than that mean (runs/029, Hold buffers on the decoded-bit inputs). We have not moved those registers to earlier leaves.
+- The clock stage moves each SRAM's clock gate once and accepts the lead it then gets. The 1,250 MHz tree left the symbol buffers' leads at 34 to 68 ps after the tree against the 70 ps aimed at (57 to 74 ps at SS on the routed design), which costs hold buffers on the SRAM inputs and SLVT on the paths out of them: that grade has 2,415 hold buffers and 2,082 SLVT cells (3.3%), against 1,785 and 961 in release 1.3. A trial that repeats the move until the lead is met ran on that grade only and was not adopted (runs/031).
+- The 1,100 MHz grade's setup at SS fell from +96.5 to +75.1 ps, since the repair behind the tree now closes the reset assertion to `est_req_ready` and resized 2,014 cells (runs/031).
+- The reset assertion's paths into register data pins and clock gate enables are cut in the flow's repair, on the reasoning that the synchronized reset holds for two edges; the bench's reset runs stand for that, and no formal proof was run.
+- The block is larger than the planned 50,000 cells: about 56,000 after synthesis at the smallest accepted lane count, and 62,076 and 63,003 as placed, of which 15,615 are scan flops and 2,124 and 2,415 hold buffers. The specification keeps a planned size of about 67,000 with its reason (Eyre-DDCE specification, Sizes and margins).
+- Most hold buffers on input ports sit behind `fft_*` (321 to 390 in release 1.3, not counted again for release 1.4), about three for each bit. The inputs' minimum delay is 0 at the registers' mean clock arrival, and their capturing registers can be clocked later than that mean (runs/029, Hold buffers on the decoded-bit inputs). We have not moved those registers to earlier leaves.
 - Three mutants survive sign-off's sample. The LTF pass's own zeroing of the class counts is redundant under the new-packet rule, so no test can reach it (Eyre-DDCE specification, Pass). Two control mutants hold a published bank's read enable high, which adds reads and power and changes no output, so the locked bench cannot see them; sign-off gives 18 of 20 control mutants. `make macro-activity` counts each macro's enabled cycles against the traffic and refuses that fault (`make macro-activity-fault`).
 - Paths through the SRAMs, their power and the IR drop rest on the macros' typical-only views, so those figures are estimates. The SRAMs have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - The IR drop assumes an ideal supply along every M9 strap of the block, so it is the drop inside the block only. The SoC's share of the 2.5% is left to the SoC.
@@ -118,10 +122,10 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench and SRAM models |
-| `constraints/` | SDC for the `func` and `shift` modes of both grades, the flow's reset assertion bounds, and the bench's `clk_cfg` for the 1,250 MHz power stand-in |
+| `constraints/` | SDC for the `func` and `shift` modes of both grades and the flow's reset assertion bounds |
 | `flow/` | floorplan, pin file, power grid, rules, scan, placement, clock tree, routing and final stages |
 | `scripts/` | own checks and measurements: floorplan and scan targets, manufacturability, SLVT share, clocks, reset assertion, path classes, shift simulation, scan report, timing views, abstract summary, macro activity, power by cause |
-| `signoff/` | sign-off configuration of each grade, locked limits, the idle and bench-clock power runs |
+| `signoff/` | sign-off configuration of each grade, locked limits, the idle power runs |
 | `designs/` | design description of the 1,250 MHz grade (`design.json` is the 1,100 MHz one) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
