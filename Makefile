@@ -53,7 +53,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 
 # FLOORPLAN, PINS, POWER GRID, RULES, SCAN SWAP
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/pins.tcl $(PIN_FILE) \
-	flow/pdn.tcl flow/rules.tcl flow/scan_swap.tcl constraints/func.sdc tools/tools.mk
+	flow/pdn.tcl flow/rules.tcl flow/scan_swap.tcl flow/spares.tcl flow/spare_sites.py constraints/func.sdc tools/tools.mk
 
 $(BUILD)/2_floorplan.stamp: FORCE | $(BUILD)/1_synth.v $(PIN_FILE)
 	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_INPUTS))

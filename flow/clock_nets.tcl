@@ -261,6 +261,13 @@ proc route_nets_alone {nets args} {
             $inst setDoNotTouch 0
         }
     }
+    set held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend held_nets $net
+            $net setDoNotTouch 0
+        }
+    }
     set kept [dict create]
     foreach net $nets {
         dict set kept $net 1
@@ -280,6 +287,9 @@ proc route_nets_alone {nets args} {
         foreach iterm $iterms {
             $iterm connect $net
         }
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 1
     }
     foreach inst $held {
         $inst setDoNotTouch 1

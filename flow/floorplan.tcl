@@ -118,11 +118,13 @@ foreach channel $channels {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 25 \
     -halo_width_x $halo -halo_width_y $halo_y -row_min_width 14
 
-# PINS, GRID, RULES, SCAN
+# PINS, GRID, RULES, SCAN, SPARES
+# Spares come after the scan swap, which leaves them out of the functional flops.
 source flow/pins.tcl
 source flow/pdn.tcl
 source flow/rules.tcl
 source flow/scan_swap.tcl
+source flow/spares.tcl
 global_connect
 
 # CHECKS

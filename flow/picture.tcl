@@ -44,6 +44,10 @@ foreach bterm [$block getBTerms] {
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [dict exists $kind [$inst getName]]} continue
+    if {[string match spare* [$inst getName]]} {
+        dict set kind [$inst getName] spare
+        continue
+    }
     set box [$inst getBBox]
     if {([$box yMax] <= $bank_floor && [$box xMin] >= $west_column) || [$box xMin] >= $east_column} {
         dict set kind [$inst getName] port
@@ -70,8 +74,8 @@ gui::show {
     gui::set_display_controls "Misc/Regions" visible false
     gui::set_display_controls "Misc/Scale bar" visible false
 
-    # Highlight groups 1, 2 and 6 are yellow, cyan and dark magenta.
-    set group [dict create port 1 trunk 2 core 6]
+    # Highlight groups 1, 2, 4 and 6 are yellow, cyan, red and dark magenta.
+    set group [dict create port 1 trunk 2 spare 4 core 6]
     dict for {name cell_kind} $kind {
         gui::highlight_inst $name [dict get $group $cell_kind]
     }
@@ -86,7 +90,10 @@ gui::show {
     add_label -position "[expr {0.30 * $width}] $row" -anchor "left center" -size 13 -color #ffff00 "port cells"
     add_label -position "[expr {0.50 * $width}] $row" -anchor "left center" -size 13 -color #b040b0 "standard cells"
     if {[llength $trunk_nets] > 0} {
-        add_label -position "[expr {0.74 * $width}] $row" -anchor "left center" -size 13 -color #00ffff "clock trunk"
+        add_label -position "[expr {0.72 * $width}] $row" -anchor "left center" -size 13 -color #00ffff "clock trunk"
+    }
+    if {[lsearch -exact [dict values $kind] spare] >= 0} {
+        add_label -position "[expr {0.87 * $width}] $row" -anchor "left center" -size 13 -color #ff0000 "spares"
     }
 
     save_image -area "-2 -22 [expr {$width + 9}] [expr {$height + 2}]" -width 800 $::env(PICTURE_PNG)

@@ -138,7 +138,8 @@ proc scan_domains {} {
   set domain_of [dict create]
   set flops [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_register $inst] || [clock_pin $inst] eq ""} {
+    # Spare flops have their clock tied low and stay off the chains until an ECO uses them.
+    if {![is_register $inst] || [clock_pin $inst] eq "" || [string match spare_* [$inst getName]]} {
       continue
     }
     set domain [clock_port [[clock_pin $inst] getNet]]

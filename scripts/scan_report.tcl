@@ -50,11 +50,19 @@ foreach inst [$block getInsts] {
 
 # SCAN WIRE
 # The nets that end on SI pins, and with them the nets between the hold buffers in front of those pins.
+# Spare flops are counted apart: their SI, SE and clock sit on their module's low tie, off every chain.
 set routed 0
 set scan_nets [dict create]
 set path_nets [dict create]
+set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    if {[string match spare* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
+    incr scan_flops
     set net [[$inst findITerm SI] getNet]
     dict set scan_nets $net 1
     while {$net != "NULL" && ![dict exists $path_nets $net]} {
@@ -114,6 +122,8 @@ foreach inst [$block getInsts] {
 }
 
 set measure [expr {$routed ? "routed" : "half perimeter"}]
+puts [format "scan flops: %d on the chains, %d spare flops off them (held idle until an ECO uses them)" \
+    $scan_flops $spare_flops]
 puts [format "hold buffers: %d on scan paths, %d on functional paths, %d in all" $scan $functional \
     [expr {$scan + $functional}]]
 puts [format "hold buffers into macros: %d of the functional ones" $into_macros]
