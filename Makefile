@@ -176,7 +176,7 @@ path-classes: $(BUILD)/6_final.odb
 	done
 
 scan-report: $(BUILD)/6_final.odb
-	SCAN_REPORT_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/scan_report.tcl | grep -E "^(hold buffers|scan wire|all wire)"
+	SCAN_REPORT_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/scan_report.tcl | grep -E "^(hold buffers|scan flops|scan wire|all wire)"
 
 # The clock report must refuse a tree with one port register clocked far from the others.
 clock-report-fault: $(BUILD)/4_cts.odb
@@ -244,7 +244,7 @@ HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DES
 	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN).$(mode).$(corner).lib)) \
 	$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc \
 	$(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN).scan_chains.txt $(HANDOFF)/$(DESIGN).manufacturability.txt \
-	$(HANDOFF)/$(DESIGN).tracks.txt $(VIEW_CHECKS)
+	$(HANDOFF)/$(DESIGN).tracks.txt $(HANDOFF)/$(DESIGN).spares.txt $(VIEW_CHECKS)
 
 .PHONY: handoff abstract-tracks-fault
 
@@ -354,6 +354,16 @@ $(HANDOFF)/$(DESIGN).manufacturability.txt: $(HANDOFF)/rules.stamp
 	MANUFACTURABILITY_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_manufacturability.tcl > $@ 2>&1 \
 	    || { tail -20 $@; exit 1; }
 	@tail -6 $@
+
+# Every spare cell with its place and the tie net of each input, for a metal-only ECO.
+$(HANDOFF)/spares.stamp: FORCE | $(BUILD)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	$(call stamp,$(BUILD)/6_final.odb scripts/spare_list.tcl tools/tools.mk)
+
+$(HANDOFF)/$(DESIGN).spares.txt: $(HANDOFF)/spares.stamp
+	SPARE_LIST_DB=$(BUILD)/6_final.odb SPARE_LIST_FILE=$@ $(LAYOUT) scripts/spare_list.tcl > $(HANDOFF)/spares.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/spares.log; exit 1; }
+	@tail -1 $(HANDOFF)/spares.log
 
 # Every fourth M7 track of the final DEF's grid must be free in the delivered abstract.
 $(HANDOFF)/$(DESIGN).tracks.txt: $(HANDOFF)/$(DESIGN).lef scripts/check_abstract_tracks.py

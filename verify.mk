@@ -55,7 +55,8 @@ ci:
 # SIGN-OFF
 # Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
 .PHONY: signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
-	trunk-spacing-fault slvt-final shift-sim-final reset-assertion reset-assertion-fault macro-activity macro-activity-fault power-groups power-idle
+	trunk-spacing-fault slvt-final shift-sim-final reset-assertion reset-assertion-fault macro-activity macro-activity-fault power-groups power-idle \
+	spare-check spare-check-fault
 
 # The floorplan and scan targets again on the last database before routing, which holds the chains as
 # stitched after the clock tree.
@@ -121,6 +122,27 @@ reset-assertion-fault: $(BUILD)/6_final.odb
 	    if [ $$status -ne 1 ] || ! grep -q "^FAIL rst_core_n to est_req_ready: .* short of its budget" $(BUILD)/reset_assertion_fault.log; then \
 	    echo "reset-assertion-fault: the check ended with $$status without refusing the late reset"; exit 1; fi
 
+# Spare modules on the routed design: cells as the floorplan placed them, inputs on their module's ties,
+# outputs open, clocks held, and every functional register within 25 um of a complete module.
+SPARE_CHECK = SPARE_CHECK_DB=$(BUILD)/6_final.odb SPARE_CHECK_SITES=$(BUILD)/spare_sites.txt $(LAYOUT) scripts/check_spares.tcl
+
+spare-check: $(BUILD)/6_final.odb
+	@SPARE_CHECK_REPORT=$(BUILD)/spare_check.txt $(SPARE_CHECK) > $(BUILD)/spare_check.log 2>&1; status=$$?; \
+	    if [ -f $(BUILD)/spare_check.txt ]; then cat $(BUILD)/spare_check.txt; else tail -20 $(BUILD)/spare_check.log; fi; \
+	    exit $$status
+
+# The check must refuse a layout with one module deleted, and one with a spare input on a functional net.
+spare-check-fault: $(BUILD)/6_final.odb
+	@for fault in delete_module functional_input; do \
+	    report=$(BUILD)/spare_fault_$$fault.txt; rm -f $$report; \
+	    SPARE_CHECK_FAULT=$$fault SPARE_CHECK_REPORT=$$report $(SPARE_CHECK) > $(BUILD)/spare_fault_$$fault.log 2>&1; \
+	    status=$$?; grep -E "^Planted" $(BUILD)/spare_fault_$$fault.log; grep -E "^SPARES" $$report; \
+	    case $$fault in delete_module) expected="^FAIL touched: spare_17_[a-z0-9_]* removed";; \
+	    functional_input) expected="^FAIL tied input: spare_05_nand2_0/A is on ";; esac; \
+	    if [ $$status -ne 1 ] || ! grep -q "$$expected" $$report; then \
+	    echo "spare-check-fault: the check ended with $$status without refusing $$fault"; exit 1; fi; \
+	done
+
 # Share of cycles in which each macro is enabled on the workload run, and the run's idle stretches.
 macro-activity:
 	python3 scripts/macro_activity.py --build build/macro_activity/$(CONFIG) --period-ns $(CORE_PERIOD_NS)
@@ -150,7 +172,7 @@ SIGNOFF_STEPS = reset-check macro-activity-fault 1100:power-groups 1250:power-gr
 SIGNOFF_GRADE_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final \
 	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
 	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion reset-assertion-fault \
-	macro-activity power-idle
+	macro-activity power-idle spare-check spare-check-fault
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
 SIGNOFF_FLAGS ?=
