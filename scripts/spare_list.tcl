@@ -1,4 +1,5 @@
 read_db $::env(SPARE_LIST_DB)
+source flow/clock_nets.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -28,10 +29,53 @@ if {[llength $rows] == 0} {
     error "spare_list: the database holds no spare cells"
 }
 
+# NEAREST CLOCK LEAVES
+# A spare flop that an ECO uses takes its clock from an ungated leaf net of its domain. For each module
+# the nearest such leaf of each clock, by the distance from the module's centre to the leaf's driver.
+set leaves [dict create]
+foreach root [clock_roots] {
+    set port [[lindex [$root getBTerms] 0] getName]
+    foreach net [clock_network $root 0] {
+        if {![is_leaf_net $net]} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        dict lappend leaves $port [list [$net getName] {*}[pin_centre $driver]]
+    }
+}
+set centres [dict create]
+foreach row $rows {
+    lassign $row name cell module x y
+    dict lappend centres $module [list $x $y]
+}
+
 set channel [open $::env(SPARE_LIST_FILE) w]
 puts $channel "# instance cell module x_um y_um orientation pins (input=tie net, output>net or - when open)"
 foreach row [lsort -dictionary -index 0 $rows] {
     puts $channel [join $row " "]
+}
+puts $channel "# module centre_x_um centre_y_um nearest ungated leaf of each clock (net:distance_um, Manhattan)"
+foreach module [lsort -dictionary [dict keys $centres]] {
+    set points [dict get $centres $module]
+    set x [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]) / [llength $points]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]) / [llength $points]}]
+    set line [format "%s %.3f %.3f" $module $x $y]
+    foreach port [lsort [dict keys $leaves]] {
+        set best ""
+        set best_distance 1e30
+        foreach leaf [dict get $leaves $port] {
+            lassign $leaf net_name leaf_x leaf_y
+            set distance [expr {abs($leaf_x / $dbu - $x) + abs($leaf_y / $dbu - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $net_name
+            }
+        }
+        if {$best eq ""} {
+            error "spare_list: no ungated leaf of $port"
+        }
+        append line [format " %s=%s:%.1f" $port $best $best_distance]
+    }
+    puts $channel $line
 }
 close $channel
 puts "spare list: [llength $rows] cells"
