@@ -135,6 +135,8 @@ def main():
             continue
         if cell.startswith("fakeram"):
             group = "macros"
+        elif name.startswith("spare"):
+            group = "spare cells (inputs tied, leakage only)"
         elif CLOCK_GATE.match(cell):
             group = f"clock gates ({root_of[name][0]} clock)"
         elif name in after_gate:
