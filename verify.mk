@@ -124,22 +124,24 @@ reset-assertion-fault: $(BUILD)/6_final.odb
 
 # Spare modules on the routed design: cells as the floorplan placed them, inputs on their module's ties,
 # outputs open, clocks held, and every functional register within 25 um of a complete module.
-SPARE_CHECK = SPARE_CHECK_DB=$(BUILD)/6_final.odb SPARE_CHECK_SITES=$(BUILD)/spare_sites.txt $(LAYOUT) scripts/check_spares.tcl
-
 spare-check: $(BUILD)/6_final.odb
-	@SPARE_CHECK_REPORT=$(BUILD)/spare_check.txt $(SPARE_CHECK) > $(BUILD)/spare_check.log 2>&1; status=$$?; \
+	@rm -f $(BUILD)/spare_check.txt; SPARE_CHECK_DB=$(BUILD)/6_final.odb SPARE_CHECK_SITES=$(BUILD)/spare_sites.txt \
+	    SPARE_CHECK_REPORT=$(BUILD)/spare_check.txt $(LAYOUT) scripts/check_spares.tcl > $(BUILD)/spare_check.log 2>&1; status=$$?; \
 	    if [ -f $(BUILD)/spare_check.txt ]; then cat $(BUILD)/spare_check.txt; else tail -20 $(BUILD)/spare_check.log; fi; \
 	    exit $$status
 
 # The check must refuse a layout with one module deleted, and one with a spare input on a functional net.
 spare-check-fault: $(BUILD)/6_final.odb
 	@for fault in delete_module functional_input; do \
-	    report=$(BUILD)/spare_fault_$$fault.txt; rm -f $$report; \
-	    SPARE_CHECK_FAULT=$$fault SPARE_CHECK_REPORT=$$report $(SPARE_CHECK) > $(BUILD)/spare_fault_$$fault.log 2>&1; \
-	    status=$$?; grep -E "^Planted" $(BUILD)/spare_fault_$$fault.log; grep -E "^SPARES" $$report; \
+	    planted=$(BUILD)/planted_spare_$$fault; \
+	    SPARE_FAULT=$$fault PLANT_FROM=$(BUILD)/6_final.odb PLANTED_DB=$$planted.odb $(LAYOUT) tests/plant_spare_faults.tcl \
+	        > $$planted.log 2>&1 || { tail -20 $$planted.log; exit 1; }; \
+	    grep "^Planted" $$planted.log; rm -f $$planted.txt; \
+	    SPARE_CHECK_DB=$$planted.odb SPARE_CHECK_SITES=$(BUILD)/spare_sites.txt SPARE_CHECK_REPORT=$$planted.txt \
+	        $(LAYOUT) scripts/check_spares.tcl >> $$planted.log 2>&1; status=$$?; grep -E "^SPARES" $$planted.txt; \
 	    case $$fault in delete_module) expected="^FAIL touched: spare_17_[a-z0-9_]* removed";; \
-	    functional_input) expected="^FAIL tied input: spare_05_nand2_0/A is on ";; esac; \
-	    if [ $$status -ne 1 ] || ! grep -q "$$expected" $$report; then \
+	    functional_input) expected="^FAIL tied input: spare_05_nand2_0/A is on scan_en";; esac; \
+	    if [ $$status -ne 1 ] || ! grep -q "$$expected" $$planted.txt; then \
 	    echo "spare-check-fault: the check ended with $$status without refusing $$fault"; exit 1; fi; \
 	done
 

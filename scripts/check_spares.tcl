@@ -1,7 +1,6 @@
 set db_file $::env(SPARE_CHECK_DB)
 set sites_file $::env(SPARE_CHECK_SITES)
 set report_file $::env(SPARE_CHECK_REPORT)
-set fault [expr {[info exists ::env(SPARE_CHECK_FAULT)] ? $::env(SPARE_CHECK_FAULT) : ""}]
 set reach_limit_um 25.0
 
 read_db $db_file
@@ -22,34 +21,6 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set misses {}
 proc miss {text} {
     lappend ::misses $text
-}
-
-# PLANTED FAULTS
-# delete_module takes every cell of one module out, functional_input moves one spare input onto a net of
-# the design's own logic.
-if {$fault ne ""} {
-    foreach net [list [$block findNet spare_17_tie_lo] [$block findNet spare_17_tie_hi] [$block findNet spare_05_tie_lo]] {
-        $net setDoNotTouch 0
-    }
-}
-if {$fault eq "delete_module"} {
-    foreach inst [$block getInsts] {
-        if {[string match spare_17_* [$inst getName]]} {
-            $inst setDoNotTouch 0
-            odb::dbInst_destroy $inst
-        }
-    }
-    puts "Planted: module spare_17 deleted"
-} elseif {$fault eq "functional_input"} {
-    set inst [$block findInst spare_05_nand2_0]
-    set functional [[[$block findBTerm scan_en] getNet] getName]
-    $inst setDoNotTouch 0
-    [$block findNet $functional] setDoNotTouch 0
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect [$block findNet $functional]
-    puts "Planted: spare_05_nand2_0/A on $functional"
-} elseif {$fault ne ""} {
-    error "check_spares: unknown fault $fault"
 }
 
 # EXPECTED SPARES
