@@ -685,6 +685,45 @@ run 018 and again in run 019::
 
 No test patterns were generated, so neither the capture cycle nor the fault coverage has been checked.
 
+Spare cells
+-----------
+
+From release 1.5 each grade carries 69 spare modules of 21 LVT cells, 1,449 cells and 210 um2 in all,
+placed and fixed in the standard-cell rows so that every functional register lies within 25 um (Manhattan)
+of a complete module. Each module holds two scan flops (``SDFHx1``), one flop with asynchronous set and
+clear (``DFFASRHQNx1``), one clock gate (``ICGx1``), two ``NAND2x1``, two ``NOR2x1``, one each of
+``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1`` and ``AO22x1`` (the 2:1 select),
+two ``INVx3``, two ``BUFx4`` and its two tie cells. The implementation notes (Spare cells) give the reason
+for each kind and the placement rule.
+
+In the delivered design every input of a spare is on its module's low tie (``spare_NN_tie_lo``), except
+``SETN`` of the asynchronous flop on the high tie (``spare_NN_tie_hi``). Outputs are open. The flops' and
+the gate's clocks are held low, so the spares draw leakage only, and they sit on no clock tree and no scan
+chain. The spares are part of the delivered netlist, so they count in its cells and leakage and appear in
+the timing views without arcs to any port.
+
+Each grade's hand-off holds ``eyre_ddce.spares.txt`` (``make handoff``): one line for each spare with its
+instance, cell, module, x and y of its origin in um, orientation, and each pin with its net (``A=net`` for
+an input, ``Y>-`` for an open output). A second table gives, for each module, its centre and the nearest
+ungated leaf net of ``clk_core`` and of ``clk_cfg`` with its distance.
+
+A metal-only ECO with the spares may change:
+
+- Only the routed wires and vias from V1 up (M2 to M7 and V1 to V7 for signals). The cells with their own
+  M1 and V0 shapes, their places and the fill stay unchanged, which sign-off's frozen check judges with
+  ``base_layers`` kept and ``except`` naming the spares used (``spare_*`` names).
+- The pins of the spares it uses: each such input is cut from its tie net and joined to the fixed logic,
+  and each such output is joined to its new loads. Pins that stay unused remain on their ties.
+- For a spare flop, its ``CLK`` pin joins the nearest leaf net of its domain (from the spare list). That
+  leaf's load grows by one pin and its skew must be checked again. ``SE`` and ``SI`` may stay on the low
+  tie, which leaves the flop off the chains, or be stitched into a chain by metal, which changes the chain
+  list delivered for test.
+- A spare clock gate's ``SE`` should join ``scan_en``, as every functional gate's does, so that it opens in
+  shift.
+
+Signal routes must keep to M2 to M7, off the reserved M7 tracks, like all other signal wiring of the block,
+and the manufacturability check and sign-off run again on the changed database.
+
 Power and IR drop
 -----------------
 
