@@ -1,19 +1,51 @@
 Eyre-DDCE integration notes
 ===========================
 
-``eyre_ddce`` is one flat hard macro in ASAP7 with about 62,000 standard cells and twelve SRAM macros. It
+``eyre_ddce`` is one flat hard macro in ASAP7 with about 64,000 standard cells and twelve SRAM macros. It
 comes in two speed grades, with ``clk_core`` at 1.1 GHz and ``clk_cfg`` at up to 550 MHz, or ``clk_core`` at
 1.25 GHz and ``clk_cfg`` at up to 625 MHz.
 The SoC places two copies, one for each radio. These notes give what the SoC needs to place, supply, route
 over, time and test the block. Ports and their protocols are in the interface document (Eyre-DDCE
 interface).
 
-The design is release 1.4, commit 559aa12: release 1.2's RTL, built by one flow in both grades
-(``build/eyre_ddce/`` for 1,100 MHz, ``build/eyre_ddce_1250/`` for 1,250 MHz), both signed off. Their
-sign-off and own checks are run 031, and run 032 rebuilt both from a clean checkout with the same figures.
-Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose floorplan, pins,
-grid and flow are the same, and each names its run. What releases 1.4 and 1.3 change for the SoC is listed
-first. Where no run record holds a figure, we name the make target that printed it.
+The design is release 1.5, commit f90e14d: release 1.2's RTL, built by one flow in both grades
+(``build/eyre_ddce/`` for 1,100 MHz, ``build/eyre_ddce_1250/`` for 1,250 MHz), with spare cells in the
+base, both signed off. Their sign-off and own checks are run 033, and run 034 rebuilt both from a clean
+checkout. Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose
+floorplan, pins, grid and flow are the same, and each names its run. What releases 1.5, 1.4 and 1.3 change
+for the SoC is listed first. Where no run record holds a figure, we name the make target that printed it.
+
+Release 1.5
+-----------
+
+Release 1.5 adds 69 spare-cell modules to the base of each grade (see Spare cells). Ports, pin shapes, pin
+order, outline, supply pins, the M8 and M9 obstructions and the reserved M7 tracks are unchanged (``make
+abstract-compare``, 1,214 of 1,214 tracks free), so either grade remains a drop-in for release 1.2. The
+function, bench, clocks and budgets are release 1.4's. For the SoC:
+
+- Both grades are new builds, so the netlist, parasitics, views and chain list of the grade that is placed
+  must be taken from this release. The netlist holds the spares, and the hand-off gains
+  ``eyre_ddce.spares.txt``.
+- The chains are unchanged in number and length (54, longest 292). The 138 spare scan flops are on no chain.
+
+==========================================  ======================  ======================  ========================
+figure (runs 033 and 034)                   1,100 MHz               1,250 MHz               release 1.4,
+                                                                                            1,100 / 1,250 MHz
+==========================================  ======================  ======================  ========================
+setup slack at SS / FF, ps                  +66.1 / +211.3          +32.8 / +159.8          +75.1 / +44.5 (SS)
+hold slack at SS / FF, ps                   +27.9 / +10.3           +26.3 / +9.5            +9.7 / +9.6 (FF)
+``clk_core`` insertion at SS, mean / late   296.1 / 322.2 ps        316.9 / 335.7 ps        312.5 / 329.7, 298.8 /
+                                                                                            327.3 ps
+``clk_core`` skew at SS / FF                40.4 / 23.4 ps          40.8 / 23.4 ps          35.9 / 19.1, 48.1 / 24.5
+SRAM clock lead at SS                       50 to 76 ps             54 to 76 ps             51 to 82, 57 to 74 ps
+reset to ready outputs, worst slack at SS   121.8 ps of 409         172.6 ps of 359         140.6 (rebuilt), 163.3 ps
+                                            (``dec_ready``)         (``dec_ready``)
+cells (spares), synthesized cells           63,773 (1,449), 56,054  64,283 (1,449), 56,254  62,076, 63,003
+hold buffers, SLVT share                    2,009, 0.1%             2,123, 2.2%             2,124, 2,415; 0.8%, 3.3%
+power on the workload, TT                   61.1 mW                 69.6 mW                 61.3, 69.8 mW
+static IR drop, worse rail                  0.72%                   0.80%                   0.56, 0.62%
+timing views against the routed design      within 1.4 ps           within 1.3 ps           1.5, 1.3 ps
+==========================================  ======================  ======================  ========================
 
 Release 1.4
 -----------
