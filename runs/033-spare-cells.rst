@@ -39,15 +39,15 @@ power-groups``). ``make spare-check-fault`` plants a deleted module (21 misses: 
 ``spare_17`` alone leaves every register within reach, so the check refuses a missing module by the list
 that the floorplan wrote, not by the 25 um rule.
 
-Two faults showed on the way, both in the flow:
+Two faults showed on the way, both in the flow (the router's messages are in tools/README.rst, Spare cells):
 
-- The first detailed placement stopped with ``DPL-0011 Padding check failed (69)``, one for each module's
-  ``AO22x1``, which stood one site from an ``SDFHx1``. The placer keeps the padding of two padded cells
+- The first detailed placement stopped on its padding check, 69 times, once for each module's ``AO22x1``,
+  which stood one site from an ``SDFHx1``. The placer keeps the padding of two padded cells
   apart, so one free site between them is not enough. A module now leaves two sites beside each cell of
   five or more signal pins and one elsewhere, and the manufacturability check reads 0 padding violations
   of 32,714 padded cells (32,814 at 1,250 MHz).
-- The trunk routing stage stopped with ``ODB-0372 Attempt to disconnect iterm spare_00_dffasr/CLK of
-  dont_touch net spare_00_tie_lo``. ``route_nets_alone`` takes the pins off all other nets and freed only
+- The trunk routing stage stopped because a pin of a dont-touch net cannot be disconnected
+  (``spare_00_dffasr/CLK`` on ``spare_00_tie_lo``). ``route_nets_alone`` takes the pins off all other nets and freed only
   dont-touch cells. It now frees and restores dont-touch nets too.
 
 How sign-off took the spares
@@ -75,12 +75,14 @@ No check failed on a spare, so the configuration has no ``[[allow]]`` or ``[[ins
   or constant finding.
 - equiv and rtl compared 15,631 next states and the clocks and resets of 15,619 registers, the functional
   registers alone. The 207 spare flops reach no output, so they are outside every compared cone.
-  The CI's equivalence check passed too (``instances dropped: ... 3874 in the candidate``).
+  The CI's equivalence check of the placed netlist passed too. It drops 3,874 instances of the netlist
+  from the comparison; we did not list them, so which spares are among them is not shown (its verdict
+  line is in tools/README.rst, Spare cells).
 - crossings, constrained and clocks: a spare flop's clock pin is on a tie, so it belongs to no clock and no
   domain, and ``check_setup`` reports nothing.
 - electrical: the low tie of a module drives 44 pins over a few um, and neither Liberty nor the SDC puts a
-  limit on a tie output. Repair's tie-fanout step warns ``RSZ-9918 69 constant output(s), such as
-  spare_00_tielo/L, hold too many pins`` and leaves them, as dont-touch asks.
+  limit on a tie output. Repair's tie-fanout step warns that the 69 low ties hold too many pins, and
+  leaves them, as dont-touch asks.
 
 Both grades
 -----------
@@ -123,8 +125,8 @@ Losses and their causes
 - Setup at SS fell by 9.0 ps at 1,100 MHz and 11.7 ps at 1,250 MHz, and the SLVT count by 411 and 641.
   The spares are fixed before placement, so placement, tree and repairs all start from another place, and
   the repairs act only where an endpoint fails. In release 1.4 (r) the setup repair of the global-route
-  stage sized all cells together (``RSZ-0051 Resized 707 instances: 217 up, 0 up match, 160 down, 330 VT``,
-  with the tool's note ``RSZ-9969`` that it does so whichever ends fail), which raised SLVT from 135 to 470
+  stage sized all cells together, as it does whichever endpoints fail (707 cells resized, 330 of them to
+  another Vt; the log lines are in tools/README.rst, Spare cells), which raised SLVT from 135 to 470
   and the stage's setup slack from +53.3 to +87.6 ps. With the spares that stage found no failing endpoint
   to repair, so SLVT stayed at 59 from the clock tree on. The squarer-to-residual path of lane 2 shows it:
   +114.3 ps with seven SLVT cells in release 1.4 (r), +51.9 ps all LVT with the spares, in the flow's own
