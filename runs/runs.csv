@@ -54,3 +54,5 @@ release-1.4-clean-1100,559aa12,6,54,make signoff with the release bars from a cl
 release-1.4-clean-1250,559aa12,6,54,make signoff with the release bars from a clean checkout (PASS),44.51,0.00,9.59,0,0,33456,63003,032-release-1.4-clean-checkout.rst
 spares-1100,6bed6f8,6,54,whole sign-off with --record (PASS; 69 spare modules; power 61.15 mW against the 65 mW goal),66.13,0.00,10.27,0,0,33580,63773,033-spare-cells.rst
 spares-1250,6bed6f8,6,54,whole sign-off with --record (PASS; 69 spare modules; power 69.61 mW against the 75 mW goal),32.78,0.00,9.47,0,0,33659,64283,033-spare-cells.rst
+release-1.5-clean-1100,f90e14d,6,54,make signoff with the release bars from a clean checkout (PASS; 69 spare modules),66.13,0.00,10.27,0,0,33580,63773,034-release-1.5-clean-checkout.rst
+release-1.5-clean-1250,f90e14d,6,54,make signoff with the release bars from a clean checkout (PASS; 69 spare modules),32.78,0.00,9.47,0,0,33659,64283,034-release-1.5-clean-checkout.rst
