@@ -38,6 +38,28 @@ if {[dict size $expected] == 0} {
     error "check_spares: no spares listed in $sites_file"
 }
 
+# USED SPARES
+# After an ECO the spares it used keep only their cell and place. The list holds one instance a line, and
+# anything after the name (the ECO's nets) is not read.
+set used [dict create]
+if {[info exists ::env(SPARE_CHECK_USED)]} {
+    set channel [open $::env(SPARE_CHECK_USED)]
+    while {[gets $channel line] >= 0} {
+        set name [lindex [string trim $line] 0]
+        if {$name eq "" || [string index $name 0] eq "#"} continue
+        dict set used $name 1
+    }
+    close $channel
+    if {[dict size $used] == 0} {
+        error "check_spares: no used spares listed in $::env(SPARE_CHECK_USED)"
+    }
+    foreach name [dict keys $used] {
+        if {![dict exists $expected $name]} {
+            miss "used: $name is not a listed spare"
+        }
+    }
+}
+
 set touched {}
 set modules [dict create]
 set kinds [dict create]
@@ -58,6 +80,7 @@ foreach name [dict keys $expected] {
     if {$actual_x != $x || $actual_y != $y || [$inst getOrient] ne $orient} {
         lappend touched "$name moved"
     }
+    if {[dict exists $used $name]} continue
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         lappend touched "$name not fixed ([$inst getPlacementStatus])"
     }
@@ -81,6 +104,7 @@ set tied 0
 set open 0
 set held 0
 set complete [dict create]
+set used_pins [dict create]
 foreach module [dict keys $modules] {
     dict set complete $module 1
 }
@@ -89,6 +113,19 @@ foreach name [dict keys $expected] {
     set module [lindex [dict get $expected $name] 0]
     if {$inst == "NULL" || [[$inst getMaster] getName] ne [lindex [dict get $expected $name] 2]} {
         dict set complete $module 0
+        continue
+    }
+    if {[dict exists $used $name]} {
+        dict set complete $module 0
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set net_name [expr {$net == "NULL" ? "-" : [$net getName]}]
+            lappend pins "[$mterm getName][expr {[$mterm getIoType] eq "OUTPUT" ? ">" : "="}]$net_name"
+        }
+        dict set used_pins $name [join $pins ,]
         continue
     }
     set prefix [format "spare_%02d" $module]
@@ -139,12 +176,28 @@ foreach module [dict keys $modules] {
             dict set complete $module 0
             continue
         }
+        # A tie cell that an ECO used may drive functional loads, but it must still drive its own net,
+        # which the unused cells of the module hold their inputs on.
+        set tie_cell ${prefix}_tie$suffix
+        if {[dict exists $used $tie_cell]} {
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [[$iterm getInst] getName]
+                }
+            }
+            if {$drivers ne [list $tie_cell]} {
+                miss "tie net ${prefix}_tie_$suffix is driven by [expr {[llength $drivers] ? [join $drivers ,] : "nothing"}], not $tie_cell"
+            }
+            continue
+        }
         if {[llength [$net getBTerms]] > 0} {
             miss "tie net ${prefix}_tie_$suffix reaches a port"
         }
         foreach iterm [$net getITerms] {
-            if {![string match ${prefix}_* [[$iterm getInst] getName]]} {
-                miss "tie net ${prefix}_tie_$suffix reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set reached [[$iterm getInst] getName]
+            if {![string match ${prefix}_* $reached] && ![dict exists $used $reached]} {
+                miss "tie net ${prefix}_tie_$suffix reaches $reached/[[$iterm getMTerm] getName]"
             }
         }
     }
@@ -190,7 +243,9 @@ set worst_um [expr {$worst / $dbu}]
 if {$registers == 0} {
     miss "no functional registers found"
 }
-if {$worst_um > $reach_limit_um} {
+# The ECO takes modules out of the complete set, so after an ECO the reach is reported against the base's
+# limit and not judged.
+if {$worst_um > $reach_limit_um && [dict size $used] == 0} {
     miss [format "reach: %s is %.2f um from the nearest complete module, over %.1f um" $worst_register $worst_um $reach_limit_um]
 }
 
@@ -233,7 +288,21 @@ puts $channel [format "spare cells %d, area %.2f um2, %.2f%% of the standard cel
 puts $channel [format "leakage %.3f uW at TT" [expr {$leakage * 1e6}]]
 puts $channel "touched [llength $touched]"
 puts $channel "tied inputs $tied, open outputs $open, held clocks $held"
-puts $channel [format "registers %d, worst reach %.2f um (%s), limit %.1f um" $registers $worst_um $worst_register $reach_limit_um]
+if {[dict size $used]} {
+    set used_modules {}
+    foreach name [dict keys $used_pins] {
+        lappend used_modules [format "spare_%02d" [lindex [dict get $expected $name] 0]]
+    }
+    set used_modules [lsort -unique $used_modules]
+    puts $channel "used [dict size $used] spares in [llength $used_modules] modules: [join $used_modules " "]"
+    foreach name [lsort -dictionary [dict keys $used_pins]] {
+        puts $channel "used $name [lindex [dict get $expected $name] 2] [dict get $used_pins $name]"
+    }
+    puts $channel [format "registers %d, worst reach %.2f um (%s) to the %d complete modules, base limit %.1f um not judged after an ECO" \
+        $registers $worst_um $worst_register $complete_count $reach_limit_um]
+} else {
+    puts $channel [format "registers %d, worst reach %.2f um (%s), limit %.1f um" $registers $worst_um $worst_register $reach_limit_um]
+}
 foreach entry $misses {
     puts $channel "FAIL $entry"
 }
