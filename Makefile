@@ -18,6 +18,13 @@ LANES ?=
 SCAN_CHAINS ?=
 PIN_FILE ?= flow/$(DESIGN).pins
 
+# CHECKED DATABASE
+# The own checks and the hand-off views read this database (its .odb, .def and .v) and chain list, and write
+# their reports beside the database. No stage reads them.
+FINAL ?= $(BUILD)/6_final
+CHAINS ?= $(BUILD)/4_cts_tree.scan_chains.txt
+CHECK_DIR = $(patsubst %/,%,$(dir $(FINAL)))
+
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts route final gds abstract-compare layout-picture clock-report clock-report-fault scan-report path-classes ci-flow \
@@ -155,8 +162,8 @@ layout-picture: $(BUILD)/6_final.odb
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/layout.png $(PICTURE) flow/picture.tcl \
 	    > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 
-clock-report: $(BUILD)/6_final.odb
-	CLOCK_REPORT_DB=$(BUILD)/6_final.odb CLOCK_REPORT_FILE=$(BUILD)/clock_report.txt $(LAYOUT) scripts/clock_report.tcl
+clock-report: $(FINAL).odb
+	CLOCK_REPORT_DB=$(FINAL).odb CLOCK_REPORT_FILE=$(CHECK_DIR)/clock_report.txt $(LAYOUT) scripts/clock_report.tcl
 
 # Endpoints within PATH_CLASSES_SLACK ps of failing on the routed design, by class, at the slow and fast corners
 # on the hand-off parasitics, with the worst path of each class in path_classes.CORNER.txt. PATH_CLASSES_CLOCK
@@ -164,19 +171,19 @@ clock-report: $(BUILD)/6_final.odb
 PATH_CLASSES_SLACK ?= 60
 PATH_CLASSES_CLOCK ?=
 
-path-classes: $(BUILD)/6_final.odb
+path-classes: $(FINAL).odb
 	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
 	@for corner in slow fast; do \
 	    name=path_classes$(if $(PATH_CLASSES_CLOCK),_$(PATH_CLASSES_CLOCK)).$$corner; \
-	    PATH_CLASSES_CORNER=$$corner PATH_CLASSES_SLACK=$(PATH_CLASSES_SLACK) PATH_CLASSES_DB=$(BUILD)/6_final.odb \
+	    PATH_CLASSES_CORNER=$$corner PATH_CLASSES_SLACK=$(PATH_CLASSES_SLACK) PATH_CLASSES_DB=$(FINAL).odb \
 	    PATH_CLASSES_CLOCK=$(PATH_CLASSES_CLOCK) PATH_CLASSES_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef \
-	    PATH_CLASSES_REPORT=$(BUILD)/$$name.txt $(LAYOUT) scripts/path_classes.tcl > $(BUILD)/$$name.log 2>&1 \
-	    || { tail -20 $(BUILD)/$$name.log; exit 1; }; \
-	    sed -n '/^corner /,$$p' $(BUILD)/$$name.log; \
+	    PATH_CLASSES_REPORT=$(CHECK_DIR)/$$name.txt $(LAYOUT) scripts/path_classes.tcl > $(CHECK_DIR)/$$name.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/$$name.log; exit 1; }; \
+	    sed -n '/^corner /,$$p' $(CHECK_DIR)/$$name.log; \
 	done
 
-scan-report: $(BUILD)/6_final.odb
-	SCAN_REPORT_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/scan_report.tcl | grep -E "^(hold buffers|scan flops|scan wire|all wire)"
+scan-report: $(FINAL).odb
+	SCAN_REPORT_DB=$(FINAL).odb $(LAYOUT) scripts/scan_report.tcl | grep -E "^(hold buffers|scan flops|scan wire|all wire)"
 
 # The clock report must refuse a tree with one port register clocked far from the others.
 clock-report-fault: $(BUILD)/4_cts.odb
@@ -233,7 +240,7 @@ include verify.mk
 
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints, timing views and the rule report for chip integration, from the
-# final database into a folder of their own. Each timing view is written in a session with its corner alone.
+# checked database into a folder of their own. Each timing view is written in a session with its corner alone.
 HANDOFF ?= build/handoff$(if $(filter 1250,$(SPEED_GRADE)),_1250)
 HANDOFF_RESULTS = $(abspath $(HANDOFF))
 HANDOFF_CORNERS = slow typical fast
@@ -258,12 +265,12 @@ abstract-compare: $(HANDOFF)/$(DESIGN).lef
 	tail -n +2 tests/cases/abstract_release_1.1.txt | diff -u - $(HANDOFF)/abstract_summary.txt
 	@echo "abstract-compare: outline, pins and supply obstructions as in releases 1.1 and 1.2"
 
-$(HANDOFF)/abstract.stamp: FORCE | $(BUILD)/6_final.odb
+$(HANDOFF)/abstract.stamp: FORCE | $(FINAL).odb
 	@mkdir -p $(HANDOFF)
-	$(call stamp,$(BUILD)/6_final.odb flow/handoff.tcl tools/tools.mk)
+	$(call stamp,$(FINAL).odb flow/handoff.tcl tools/tools.mk)
 
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(HANDOFF)/abstract.stamp
-	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_RESULTS) HANDOFF_STEP=abstract $(LAYOUT) flow/handoff.tcl \
+	HANDOFF_DB=$(FINAL).odb HANDOFF_DIR=$(HANDOFF_RESULTS) HANDOFF_STEP=abstract $(LAYOUT) flow/handoff.tcl \
 	    > $(HANDOFF)/abstract.log 2>&1 || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
 	@grep "^Abstract" $(HANDOFF)/abstract.log
 
@@ -275,12 +282,12 @@ $(HANDOFF)/%.views.sdc: constraints/%.sdc
 # One session for each mode and corner. The functional session of the slow and fast corners writes the SPEF
 # that the shift session of the same corner reads.
 define handoff_view
-$(HANDOFF)/$(1).$(2).stamp: FORCE | $(BUILD)/6_final.odb
+$(HANDOFF)/$(1).$(2).stamp: FORCE | $(FINAL).odb
 	@mkdir -p $(HANDOFF)
-	$$(call stamp,$(BUILD)/6_final.odb flow/handoff.tcl constraints/$(1).sdc tools/tools.mk)
+	$$(call stamp,$(FINAL).odb flow/handoff.tcl constraints/$(1).sdc tools/tools.mk)
 
 $(HANDOFF)/$(DESIGN).$(1).$(2).lib $(3) &: $(HANDOFF)/$(1).$(2).stamp $(HANDOFF)/$(1).views.sdc $(4)
-	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_RESULTS) HANDOFF_STEP=$(2) HANDOFF_MODE=$(1) $(LAYOUT) \
+	HANDOFF_DB=$(FINAL).odb HANDOFF_DIR=$(HANDOFF_RESULTS) HANDOFF_STEP=$(2) HANDOFF_MODE=$(1) $(LAYOUT) \
 	    flow/handoff.tcl > $(HANDOFF)/$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF)/$(1).$(2).log; exit 1; }
 	@grep "^worst slack" $(HANDOFF)/$(1).$(2).log | sed 's/^/$(1) $(2): /'
 endef
@@ -300,7 +307,7 @@ $(HANDOFF)/check/$(1).$(2).txt: $(HANDOFF)/$(DESIGN).$(1).$(2).lib $(HANDOFF)/$(
 	    constraints/$(1).sdc
 	@mkdir -p $(HANDOFF)/check
 	VIEW_CHECK_STEP=flat VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(2) VIEW_CHECK_DIR=$(HANDOFF)/check \
-	    VIEW_CHECK_DB=$(BUILD)/6_final.odb VIEW_CHECK_SPEF=$(HANDOFF)/$(DESIGN).$(2).spef VIEW_CHECK_SDC=constraints/$(1).sdc \
+	    VIEW_CHECK_DB=$(FINAL).odb VIEW_CHECK_SPEF=$(HANDOFF)/$(DESIGN).$(2).spef VIEW_CHECK_SDC=constraints/$(1).sdc \
 	    $(LAYOUT) scripts/check_views.tcl > $(HANDOFF)/check/$(1).$(2).flat.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/check/$(1).$(2).flat.log; exit 1; }
 	VIEW_CHECK_STEP=view VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(2) VIEW_CHECK_DIR=$(HANDOFF)/check \
@@ -342,32 +349,34 @@ $(HANDOFF)/$(DESIGN).pins: $(PIN_FILE)
 	cp $< $@
 
 # Flop order of every chain, as restitched after the clock tree, for the test program.
-$(HANDOFF)/$(DESIGN).scan_chains.txt: $(BUILD)/4_cts_tree.odb
+$(HANDOFF)/$(DESIGN).scan_chains.txt: $(FINAL).odb
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/4_cts_tree.scan_chains.txt $@
+	cp $(CHAINS) $@
 
-$(HANDOFF)/rules.stamp: FORCE | $(BUILD)/6_final.odb
+$(HANDOFF)/rules.stamp: FORCE | $(FINAL).odb
 	@mkdir -p $(HANDOFF)
-	$(call stamp,$(BUILD)/6_final.odb scripts/check_manufacturability.tcl tools/tools.mk)
+	$(call stamp,$(FINAL).odb scripts/check_manufacturability.tcl tools/tools.mk)
 
 $(HANDOFF)/$(DESIGN).manufacturability.txt: $(HANDOFF)/rules.stamp
-	MANUFACTURABILITY_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_manufacturability.tcl > $@ 2>&1 \
+	MANUFACTURABILITY_DB=$(FINAL).odb $(LAYOUT) scripts/check_manufacturability.tcl > $@ 2>&1 \
 	    || { tail -20 $@; exit 1; }
 	@tail -6 $@
 
 # Every spare cell with its place and the tie net of each input, for a metal-only ECO.
-$(HANDOFF)/spares.stamp: FORCE | $(BUILD)/6_final.odb
+$(HANDOFF)/spares.stamp: FORCE | $(FINAL).odb
 	@mkdir -p $(HANDOFF)
-	$(call stamp,$(BUILD)/6_final.odb scripts/spare_list.tcl tools/tools.mk)
+	$(call stamp,$(FINAL).odb scripts/spare_list.tcl tools/tools.mk $(SPARES_USED))
 
+# After an ECO the list marks the spares that it used, with their new nets.
 $(HANDOFF)/$(DESIGN).spares.txt: $(HANDOFF)/spares.stamp
-	SPARE_LIST_DB=$(BUILD)/6_final.odb SPARE_LIST_FILE=$@ $(LAYOUT) scripts/spare_list.tcl > $(HANDOFF)/spares.log 2>&1 \
+	SPARE_LIST_DB=$(FINAL).odb $(if $(SPARES_USED),SPARE_LIST_USED=$(SPARES_USED)) SPARE_LIST_FILE=$@ \
+	    $(LAYOUT) scripts/spare_list.tcl > $(HANDOFF)/spares.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/spares.log; exit 1; }
 	@tail -1 $(HANDOFF)/spares.log
 
 # Every fourth M7 track of the final DEF's grid must be free in the delivered abstract.
 $(HANDOFF)/$(DESIGN).tracks.txt: $(HANDOFF)/$(DESIGN).lef scripts/check_abstract_tracks.py
-	python3 scripts/check_abstract_tracks.py --lef $< --def $(BUILD)/6_final.def --tech $(TECH_LEF) > $@ \
+	python3 scripts/check_abstract_tracks.py --lef $< --def $(FINAL).def --tech $(TECH_LEF) > $@ \
 	    || { cat $@; exit 1; }
 	@tail -3 $@
 
@@ -380,3 +389,5 @@ abstract-tracks-fault: $(BUILD)/6_final.odb
 	    --tech $(TECH_LEF) > $(HANDOFF)/reserved.txt; status=$$?; tail -3 $(HANDOFF)/reserved.txt; \
 	    if [ $$status -ne 1 ]; then \
 	    echo "abstract-tracks-fault: the check ended with $$status, not with blocked tracks"; exit 1; fi
+
+include eco.mk

@@ -40,7 +40,7 @@ signoff-function:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them. The grade steps run for
 # each speed grade.
-CI_STEPS = model-test reset-check cases
+CI_STEPS = model-test reset-check cases eco-reset-check 1100:eco-bench
 CI_GRADE_STEPS = signoff-function ci-flow equivalence check-floorplan check-rules early-global
 
 ci:
@@ -53,10 +53,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# Every stage from the checkout to GDS, the whole sign-off, then the own checks on the routed design.
-.PHONY: signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
+# The base of each grade from the checkout to GDS, the ECO on its routed database with the ECO's sign-off and
+# own checks, and the planted faults.
+.PHONY: signoff whole-signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
 	trunk-spacing-fault slvt-final shift-sim-final reset-assertion reset-assertion-fault macro-activity macro-activity-fault power-groups power-idle \
-	spare-check spare-check-fault
+	spare-check spare-check-fault spare-check-eco-fault
 
 # The floorplan and scan targets again on the last database before routing, which holds the chains as
 # stitched after the clock tree.
@@ -64,8 +65,8 @@ check-floorplan-cts: $(BUILD)/4_cts.odb
 	python3 scripts/check_floorplan.py $(BUILD)/4_cts.def --settings flow/settings.tcl
 
 # The same targets on the routed design, where the signal wiring must also stay on M2 to M7.
-check-floorplan-final: $(BUILD)/6_final.odb
-	python3 scripts/check_floorplan.py $(BUILD)/6_final.def --settings flow/settings.tcl
+check-floorplan-final: $(FINAL).odb
+	python3 scripts/check_floorplan.py $(FINAL).def --settings flow/settings.tcl
 
 # The check must refuse a placed layout with a bank turned the wrong way, and a routed one with a signal wire
 # on M8.
@@ -75,8 +76,8 @@ floorplan-fault: $(BUILD)/3_place.odb
 floorplan-routed-fault: $(BUILD)/6_final.odb
 	sh tests/floorplan_routed_mutant.sh $(BUILD)/6_final.def flow/settings.tcl $(BUILD)/planted_routed.def
 
-check-rules-final: $(BUILD)/6_final.odb
-	MANUFACTURABILITY_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_manufacturability.tcl
+check-rules-final: $(FINAL).odb
+	MANUFACTURABILITY_DB=$(FINAL).odb $(LAYOUT) scripts/check_manufacturability.tcl
 
 # The check must refuse a routed layout with another net's wire on the M7 track beside the clock trunk, and
 # measure that wire.
@@ -92,42 +93,46 @@ trunk-spacing-fault: $(BUILD)/6_final.odb
 	    $(BUILD)/planted_trunk.txt; then \
 	    echo "trunk-spacing-fault: the check ended with $$status without counting the planted wire"; exit 1; fi
 
-slvt-final: $(BUILD)/6_final.odb
-	python3 scripts/slvt_share.py $(BUILD)/6_final.def
+slvt-final: $(FINAL).odb
+	python3 scripts/slvt_share.py $(FINAL).def
 
 # The chains are stitched again after the clock tree, so the routed netlist follows that stage's list.
-shift-sim-final: $(BUILD)/6_final.odb
-	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/4_cts_tree.scan_chains.txt \
-	    --top $(DESIGN) --work $(BUILD)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
+shift-sim-final: $(FINAL).odb
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL).v --chains $(CHAINS) \
+	    --top $(DESIGN) --work $(CHECK_DIR)/scan_shift_final --hold rst_core_n=1 --hold rst_cfg_n=1
 
 # Each reset's assertion through its synchronizer's set pins to the ready outputs of its domain, in one session
 # for each corner on the parasitics of the hand-off views. HANDOFF is set after this file is read, so the
 # recipe makes those itself.
-reset-assertion: $(BUILD)/6_final.odb
+reset-assertion: $(FINAL).odb
 	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
 	@status=0; for corner in slow fast; do \
-	    log=$(BUILD)/reset_assertion.$$corner.log; \
-	    RESET_ASSERTION_CORNER=$$corner RESET_ASSERTION_DB=$(BUILD)/6_final.odb \
+	    log=$(CHECK_DIR)/reset_assertion.$$corner.log; \
+	    RESET_ASSERTION_CORNER=$$corner RESET_ASSERTION_DB=$(FINAL).odb \
 	    RESET_ASSERTION_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef $(LAYOUT) scripts/reset_assertion.tcl > $$log 2>&1 \
 	    || status=1; \
 	    if grep -q "^corner " $$log; then sed -n '/^corner /,$$p' $$log; else tail -20 $$log; fi; \
 	done; exit $$status
 
 # The check must refuse a core reset that arrives 200 ps late at the slow corner.
-reset-assertion-fault: $(BUILD)/6_final.odb
+reset-assertion-fault: $(FINAL).odb
 	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef
-	@RESET_ASSERTION_CORNER=slow RESET_ASSERTION_DB=$(BUILD)/6_final.odb RESET_ASSERTION_SPEF=$(HANDOFF)/$(DESIGN).slow.spef \
+	@RESET_ASSERTION_CORNER=slow RESET_ASSERTION_DB=$(FINAL).odb RESET_ASSERTION_SPEF=$(HANDOFF)/$(DESIGN).slow.spef \
 	    RESET_ASSERTION_PLANT=tests/cases/late_reset.sdc $(LAYOUT) scripts/reset_assertion.tcl \
-	    > $(BUILD)/reset_assertion_fault.log 2>&1; status=$$?; grep -E "^FAIL|^RESET ASSERTION" $(BUILD)/reset_assertion_fault.log; \
-	    if [ $$status -ne 1 ] || ! grep -q "^FAIL rst_core_n to est_req_ready: .* short of its budget" $(BUILD)/reset_assertion_fault.log; then \
+	    > $(CHECK_DIR)/reset_assertion_fault.log 2>&1; status=$$?; grep -E "^FAIL|^RESET ASSERTION" $(CHECK_DIR)/reset_assertion_fault.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL rst_core_n to est_req_ready: .* short of its budget" $(CHECK_DIR)/reset_assertion_fault.log; then \
 	    echo "reset-assertion-fault: the check ended with $$status without refusing the late reset"; exit 1; fi
 
 # Spare modules on the routed design: cells as the floorplan placed them, inputs on their module's ties,
-# outputs open, clocks held, and every functional register within 25 um of a complete module.
-spare-check: $(BUILD)/6_final.odb
-	@rm -f $(BUILD)/spare_check.txt; SPARE_CHECK_DB=$(BUILD)/6_final.odb SPARE_CHECK_SITES=$(BUILD)/spare_sites.txt \
-	    SPARE_CHECK_REPORT=$(BUILD)/spare_check.txt $(LAYOUT) scripts/check_spares.tcl > $(BUILD)/spare_check.log 2>&1; status=$$?; \
-	    if [ -f $(BUILD)/spare_check.txt ]; then cat $(BUILD)/spare_check.txt; else tail -20 $(BUILD)/spare_check.log; fi; \
+# outputs open, clocks held, and every functional register within 25 um of a complete module. SPARES_USED
+# names a list of the spares that an ECO has taken into the logic, one instance a line.
+SPARES_USED ?=
+
+spare-check: $(FINAL).odb
+	@rm -f $(CHECK_DIR)/spare_check.txt; SPARE_CHECK_DB=$(FINAL).odb SPARE_CHECK_SITES=$(BUILD)/spare_sites.txt \
+	    $(if $(SPARES_USED),SPARE_CHECK_USED=$(SPARES_USED)) SPARE_CHECK_REPORT=$(CHECK_DIR)/spare_check.txt \
+	    $(LAYOUT) scripts/check_spares.tcl > $(CHECK_DIR)/spare_check.log 2>&1; status=$$?; \
+	    if [ -f $(CHECK_DIR)/spare_check.txt ]; then cat $(CHECK_DIR)/spare_check.txt; else tail -20 $(CHECK_DIR)/spare_check.log; fi; \
 	    exit $$status
 
 # The check must refuse a layout with one module deleted, and one with a spare input on a functional net.
@@ -144,6 +149,20 @@ spare-check-fault: $(BUILD)/6_final.odb
 	    if [ $$status -ne 1 ] || ! grep -q "$$expected" $$planted.txt; then \
 	    echo "spare-check-fault: the check ended with $$status without refusing $$fault"; exit 1; fi; \
 	done
+
+# After an ECO the check must refuse a spare that has an input off its ties but is not in the used list,
+# and accept the listed spare that the ECO took.
+spare-check-eco-fault: $(BUILD)/6_final.odb
+	@planted=$(BUILD)/planted_spare_unlisted_input; \
+	    SPARE_FAULT=unlisted_input PLANT_FROM=$(BUILD)/6_final.odb PLANTED_DB=$$planted.odb PLANTED_USED=$$planted.used \
+	    $(LAYOUT) tests/plant_spare_faults.tcl > $$planted.log 2>&1 || { tail -20 $$planted.log; exit 1; }; \
+	    grep "^Planted" $$planted.log; rm -f $$planted.txt; \
+	    SPARE_CHECK_USED=$$planted.used SPARE_CHECK_DB=$$planted.odb SPARE_CHECK_SITES=$(BUILD)/spare_sites.txt \
+	        SPARE_CHECK_REPORT=$$planted.txt $(LAYOUT) scripts/check_spares.tcl >> $$planted.log 2>&1; status=$$?; \
+	    grep -E "^used|^FAIL|^SPARES" $$planted.txt; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL tied input: spare_17_nand2_0/A is on " $$planted.txt \
+	        || ! grep -qx "SPARES FAIL 1" $$planted.txt; then \
+	    echo "spare-check-eco-fault: the check ended with $$status without refusing the unlisted spare alone"; exit 1; fi
 
 # Share of cycles in which each macro is enabled on the workload run, and the run's idle stretches.
 macro-activity:
@@ -162,19 +181,20 @@ macro-activity-fault:
 	    echo "macro-activity-fault: the count ended with $$status without refusing the planted bank"; exit 1; fi
 
 # Sign-off's power of the last whole run by cause, from its table of instances.
+SIGNOFF_DIR ?= build/signoff/$(CONFIG)
+
 power-groups:
-	python3 scripts/power_groups.py $(BUILD)/6_final.v build/signoff/$(CONFIG)/power/instances.tsv \
-	    build/signoff/$(CONFIG)/activity/activity.tcl --top 12
+	python3 scripts/power_groups.py $(FINAL).v $(SIGNOFF_DIR)/power/instances.tsv $(SIGNOFF_DIR)/activity/activity.tcl --top 12
 
 # Sign-off's power over the idle stretch of the workload run, on the final database.
 power-idle: $(BUILD)/6_final.gds
 	signoff run signoff/$(CONFIG)_idle.toml --only power --out build/signoff-idle/$(CONFIG)
 
-SIGNOFF_STEPS = reset-check macro-activity-fault 1100:power-groups 1250:power-groups
-SIGNOFF_GRADE_STEPS = gds whole-signoff check-floorplan check-floorplan-cts check-rules-final slvt-final \
-	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
-	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion reset-assertion-fault \
-	macro-activity power-idle spare-check spare-check-fault
+# Release 1.5 was signed off whole at its commit, so the base of each grade is built to GDS and its database
+# serves the ECO and the planted faults. whole-signoff still runs the base's own sign-off by hand.
+SIGNOFF_STEPS = reset-check macro-activity-fault 1100:eco-power-groups 1250:eco-power-groups
+SIGNOFF_GRADE_STEPS = gds eco-digest eco eco-masks eco-signoff eco-checks eco-digest-fault eco-masks-fault clock-report-fault \
+	trunk-spacing-fault floorplan-fault floorplan-routed-fault spare-check-fault spare-check-eco-fault abstract-tracks-fault
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
 SIGNOFF_FLAGS ?=

@@ -1,10 +1,13 @@
-set results $::env(RESULTS_DIR)
 set handoff $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-read_db $results/6_final.odb
+if {[info exists ::env(HANDOFF_DB)]} {
+    read_db $::env(HANDOFF_DB)
+} else {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+}
 set block [ord::get_db_block]
 set design [$block getName]
 

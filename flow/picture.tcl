@@ -56,6 +56,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARES IN USE
+# An ECO's list of the spares it has taken into the logic, one instance a line.
+if {[info exists ::env(PICTURE_SPARES_USED)]} {
+    set channel [open $::env(PICTURE_SPARES_USED)]
+    set used [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach name $used {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        if {![dict exists $kind $name] || [dict get $kind $name] ne "spare"} {
+            error "$name of $::env(PICTURE_SPARES_USED) is no spare cell of the layout"
+        }
+        dict set kind $name used
+    }
+}
+
 # DRAWING
 # Highlights and most display controls work only inside the GUI, so the drawing runs through gui::show.
 # Signal nets stay visible with their wires hidden, which keeps the markers of the port pins.
@@ -74,8 +90,8 @@ gui::show {
     gui::set_display_controls "Misc/Regions" visible false
     gui::set_display_controls "Misc/Scale bar" visible false
 
-    # Highlight groups 1, 2, 4 and 6 are yellow, cyan, red and dark magenta.
-    set group [dict create port 1 trunk 2 spare 4 core 6]
+    # Highlight groups 0, 1, 2, 4 and 6 are green, yellow, cyan, red and dark magenta.
+    set group [dict create port 1 trunk 2 spare 4 core 6 used 0]
     dict for {name cell_kind} $kind {
         gui::highlight_inst $name [dict get $group $cell_kind]
     }
@@ -96,7 +112,22 @@ gui::show {
         add_label -position "[expr {0.87 * $width}] $row" -anchor "left center" -size 13 -color #ff0000 "spares"
     }
 
-    save_image -area "-2 -22 [expr {$width + 9}] [expr {$height + 2}]" -width 800 $::env(PICTURE_PNG)
+    # A used spare is a single cell of about one micron, so a ring marks each one as well.
+    set bottom -22
+    if {[lsearch -exact [dict values $kind] used] >= 0} {
+        dict for {name cell_kind} $kind {
+            if {$cell_kind ne "used"} continue
+            set box [[$block findInst $name] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            add_label -position "$x $y" -anchor "center" -size 22 -color #00ff00 "O"
+        }
+        add_label -position "[expr {0.87 * $width}] [expr {$row - 13}]" -anchor "left center" -size 13 -color #00ff00 \
+            "spares in use"
+        set bottom -35
+    }
+
+    save_image -area "-2 $bottom [expr {$width + 9}] [expr {$height + 2}]" -width 800 $::env(PICTURE_PNG)
 } false
 if {![file exists $::env(PICTURE_PNG)]} {
     error "no image written to $::env(PICTURE_PNG)"
