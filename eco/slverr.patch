@@ -250,13 +250,13 @@ index fdc4b09..12c263a 100644
 +    endcase
 +  endfunction
 +
-+  // Every word up to 0x01C at byte offsets 0 to 3, and unmapped words above, read and then written with
-+  // ones. A weight is written with its own value, and before the unaligned addresses that could reach it.
++  // Every word up to 0x01C at byte offsets 0 to 3, and words above with each address bit from 5 to 11 set
++  // alone, read and then written with ones. A weight is written with its own value.
 +  task automatic address_sweep();
 +    logic [11:0] addresses [$];
-+    logic [11:0] far [5] = '{12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC};
++    logic [11:0] far [9] = '{12'h020, 12'h024, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFFC};
 +    for (int a = 0; a < 32; a++) addresses.push_back(12'(a));
-+    for (int i = 0; i < 5; i++) addresses.push_back(far[i]);
++    for (int i = 0; i < 9; i++) addresses.push_back(far[i]);
 +    foreach (addresses[i]) begin
 +      logic [31:0] data;
 +      expect_register(addresses[i], expected_read(addresses[i]), $sformatf("address sweep, 0x%03h", addresses[i]));
