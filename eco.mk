@@ -148,7 +148,7 @@ eco-power-groups:
 # beside the ECO's database, and the checks of the patched sources. The planted faults of the layout checks
 # stay on the base's database.
 ECO_CHECKED = FINAL=$(ECO_DIR)/7_eco CHAINS=$(ECO_DIR)/7_eco.scan_chains.txt HANDOFF=$(ECO_DIR)/handoff \
-	SPARES_USED=$(ECO_DIR)/7_eco.spares_used.txt
+	SPARES_USED=$(ECO_DIR)/7_eco.spares_used.txt RESET_ASSERTION_RESPONSES=1
 ECO_CHECKS = check-rules-final slvt-final clock-report shift-sim-final check-floorplan-final reset-assertion \
 	reset-assertion-fault handoff abstract-compare spare-check view-check-fault eco-reset-check eco-macro-activity eco-bench
 

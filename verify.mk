@@ -103,12 +103,13 @@ shift-sim-final: $(FINAL).odb
 
 # Each reset's assertion through its synchronizer's set pins to the ready outputs of its domain, in one session
 # for each corner on the parasitics of the hand-off views. HANDOFF is set after this file is read, so the
-# recipe makes those itself.
+# recipe makes those itself. RESET_ASSERTION_RESPONSES=1 adds bit 1 of the AXI4-Lite responses, which
+# release 1.6 drives.
 reset-assertion: $(FINAL).odb
 	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
 	@status=0; for corner in slow fast; do \
 	    log=$(CHECK_DIR)/reset_assertion.$$corner.log; \
-	    RESET_ASSERTION_CORNER=$$corner RESET_ASSERTION_DB=$(FINAL).odb \
+	    RESET_ASSERTION_CORNER=$$corner RESET_ASSERTION_DB=$(FINAL).odb $(if $(RESET_ASSERTION_RESPONSES),RESET_ASSERTION_RESPONSES=1) \
 	    RESET_ASSERTION_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef $(LAYOUT) scripts/reset_assertion.tcl > $$log 2>&1 \
 	    || status=1; \
 	    if grep -q "^corner " $$log; then sed -n '/^corner /,$$p' $$log; else tail -20 $$log; fi; \
