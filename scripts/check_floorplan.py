@@ -536,8 +536,8 @@ def check_chains(design, masters, misses):
     # Spare flops hold SI, SE and the clock on their module's low tie and belong to no chain.
     scan_flops = {name for name, component in components.items()
                   if component["master"].startswith("SDF") and not name.startswith("spare")}
-    spare_flops = sum(1 for name, component in components.items()
-                      if component["master"].startswith("SDF") and name.startswith("spare"))
+    spare_flops = {name for name, component in components.items()
+                   if component["master"].startswith("SDF") and name.startswith("spare")}
     scan_inputs = sorted((bit(name)[1], name) for name in design["pins"] if name.startswith("scan_in["))
     if not scan_inputs:
         raise Miss("the DEF has no scan_in pins")
@@ -570,8 +570,10 @@ def check_chains(design, masters, misses):
     missing = scan_flops - visited
     if missing:
         misses.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
-    print(f"scan: {len(lengths)} chains, {sum(lengths)} of {len(scan_flops)} scan flops, "
-          f"longest {max(lengths)}; {spare_flops} spare scan flops off the chains")
+    # An ECO may stitch spare flops that it takes into a chain.
+    stitched = len(visited & spare_flops)
+    print(f"scan: {len(lengths)} chains, {sum(lengths) - stitched} of {len(scan_flops)} scan flops and {stitched} "
+          f"spare flops on them, longest {max(lengths)}; {len(spare_flops) - stitched} spare scan flops off the chains")
 
 
 def main():
