@@ -40,12 +40,12 @@ port                              dir     width   clock      meaning
 ``axi_wdata``                     in      32      clk_cfg    write data
 ``axi_wstrb``                     in      4       clk_cfg    byte enables
 ``axi_bvalid``, ``axi_bready``    out/in  1       clk_cfg    write response handshake
-``axi_bresp``                     out     2       clk_cfg    always OKAY (0)
+``axi_bresp``                     out     2       clk_cfg    write response, OKAY (0) or SLVERR (2), 0 while ``axi_bvalid`` is low
 ``axi_arvalid``, ``axi_arready``  in/out  1       clk_cfg    read address handshake
 ``axi_araddr``                    in      12      clk_cfg    byte address
 ``axi_rvalid``, ``axi_rready``    out/in  1       clk_cfg    read data handshake
 ``axi_rdata``                     out     32      clk_cfg    read data
-``axi_rresp``                     out     2       clk_cfg    always OKAY (0)
+``axi_rresp``                     out     2       clk_cfg    read response, OKAY (0) or SLVERR (2), 0 while ``axi_rvalid`` is low
 ``scan_en``                       in      1                  scan shift enable, 0 in functional mode
 ``scan_in``                       in      N                  scan chain inputs
 ``scan_out``                      out     N                  scan chain outputs, 0 before stitching
@@ -69,7 +69,22 @@ Noise
   After each pass, 64 consecutive cycles with ``noise_valid`` high, sums in order chain 0 subchannel 0 to 15, then chain 1, 2 and 3.
 
 AXI4-Lite
-  One write and one read in flight. ``axi_awready`` and ``axi_wready`` rise together in the cycle that both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting. ``axi_arready`` is high while no read data is waiting. Read data are registered, one cycle after the address handshake. Unmapped or unaligned addresses read 0 and ignore writes, with OKAY.
+  One write and one read in flight. ``axi_awready`` and ``axi_wready`` rise together in the cycle that both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting. ``axi_arready`` is high while no read data is waiting. Read data are registered, one cycle after the address handshake.
+
+  Each access is answered by its address alone, whatever its data and ``axi_wstrb``. Only the seven addresses of the register table select a register. Word 3 (0x00C), every word from 0x020 to 0xFFC and every address whose bits 1:0 are not zero answer SLVERR, and such a read returns 0 and such a write changes nothing:
+
+  ======================================  ======  ==============================
+  access                                  code    effect
+  ======================================  ======  ==============================
+  read of a register                      OKAY    its value
+  write of WEIGHT_0, WEIGHT_2, WEIGHT_4   OKAY    written
+  write of ERROR                          OKAY    bits written as 1 are cleared
+  write of STATUS, LATENCY, CONFIG        OKAY    ignored
+  read of any other address               SLVERR  returns 0
+  write of any other address              SLVERR  ignored
+  ======================================  ======  ==============================
+
+  ``axi_bresp`` and ``axi_rresp`` read 0 while their valid is low, and hold with it until it is taken. SLVERR is given from release 1.6. Release 1.5 and earlier answer OKAY to every access, with the same read data and write effects.
 
 Registers
 ---------
@@ -139,6 +154,18 @@ Weight writes against a pass
 
 Read and write of one register in one cycle
   The read returns the value from before the write.
+
+Response against the next access
+  A write response holds ``axi_bvalid`` and ``axi_bresp`` for as long as ``axi_bready`` is low, and read data hold ``axi_rvalid``, ``axi_rdata`` and ``axi_rresp`` for as long as ``axi_rready`` is low. No address is taken on that channel meanwhile, so an access that already waits on the port behind the response cannot change it.
+
+Mapped against unmapped access
+  Each response carries the code of its own access, set at its address handshake. A write is taken at the earliest in the cycle after the response before it was taken, and a read in the cycle after the data before it were taken, so an unmapped access right behind a mapped one, or the other way round, answers by its own address. The write and read channels are independent, and a read and a write taken in one cycle each answer by their own address.
+
+First access after a configuration reset
+  It is taken in the cycle given under Configuration reset below, and answers by its own address, whatever code the last response before the reset carried.
+
+Configuration reset against a waiting response
+  The response is lost and is not given after the reset. ``axi_bvalid`` and ``axi_rvalid`` fall in the cycle the reset arrives, and ``axi_bresp`` and ``axi_rresp`` read 0 from that cycle on, since their valids are low.
 
 Core reset
   Drops the FFT beat and decoded word of the cycle it arrives in, and error events not yet delivered to ERROR. ``est_req_ready`` and ``dec_ready`` fall in that cycle. A response due during the reset is not given. The AXI registers are kept. The first FFT beat, decoded word and request after the reset ends are taken in the cycle after the second clk_core edge that samples ``rst_core_n`` high.

@@ -195,7 +195,7 @@ Core reset alone (``rst_core_n``):
 - marks the core's weights invalid, so the core fetches all weights before its first pass
 - leaves the AXI registers as they are, ERROR included
 
-Configuration reset alone (``rst_cfg_n``) restores the default weights, clears ERROR and the status copies, and ends any AXI transfer in flight. A running pass keeps the weights it took at its start, and later passes take the defaults once fetched.
+Configuration reset alone (``rst_cfg_n``) restores the default weights, clears ERROR and the status copies, and ends any AXI transfer in flight, whose response is lost. A running pass keeps the weights it took at its start, and later passes take the defaults once fetched.
 
 Structure
 ---------
@@ -214,7 +214,7 @@ unit                        job
 ``update_lane`` (LANES)     strip, sum and difference, weight, update, residual, four stages
 ``residual_accumulators``   two running sums per chain, 64 stored sums, noise stream
 ``estimate_read_port``      request register, bank address, word select, response register
-``axi_registers``           AXI4-Lite slave in clk_cfg, weights, error clear, status copy
+``axi_registers``           AXI4-Lite slave in clk_cfg, weights, error clear, status copy, response codes
 ``config_crossing``         four-phase handshake carrying weights and clears to the core and status back
 ==========================  ================================================================================
 
@@ -228,6 +228,9 @@ Crossbar
 
 Weights and status crossing
   The core raises a request with its status and the error events seen since the last round copied into a holding register, and clears those events. The configuration side copies the weights into its own holding register and raises acknowledge at the same edge, and takes the status copy and the events, which it ORs into ERROR. The core takes the weights when it sees acknowledge, drops request, and waits for acknowledge to fall before the next round. Only request and acknowledge pass through synchronizers. Events already copied into the holding register when a core reset arrives can still be delivered; only events not yet copied are dropped. A configuration reset in the middle of a round can let that round be answered again after the guard, so the status and events of the last copy may reappear shortly after the reset cleared them. Neither holding register nor either synchronizer has a reset, so a holding register changes only through the handshake and stays still while the other side reads it. After a core reset the core waits 16 cycles, and after a configuration reset that side waits 4 of its cycles, before taking part again, so that a round cut by a reset cannot be mistaken for a new one. In normal running a round takes at most 24 clk_core cycles, so the status copy and a weight write reach the other side within 48 cycles. Sticky error flags live in the configuration domain, so a write of 1 to ERROR clears at once and no clear crosses.
+
+Response codes
+  From release 1.6 an access whose address selects no register answers SLVERR (interface document, AXI4-Lite). Each channel registers whether its address is unmapped or unaligned at the address handshake, in a flop without reset, and drives SLVERR only while its valid is high. The configuration reset clears the valids, so the codes read 0 through and after it without a reset of their own. No address is taken while a response waits, so a code cannot change before its response is taken.
 
 Pass timing
   A pass counts as running from the cycle in which its start condition is first met through the cycle of its bank switch. In those cycles a new symbol is dropped and ``dec_ready`` is low. A bank read in the cycle of the switch reads the old bank; the published bank and field change at the end of that cycle. A read request taken in or before the start cycle of a pass is answered in exactly 4 cycles.
