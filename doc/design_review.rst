@@ -329,3 +329,48 @@ The change that gates each SRAM's clock on its own enable was reviewed before it
      - minor
      - Only the new sentences are added, and the macro names stay.
      - Eyre-DDCE specification, Memories and Structure
+
+Response codes (release 1.6)
+----------------------------
+
+The metal-only change that answers SLVERR to an access whose address selects no register was reviewed in the same way. The review read the RTL and bench patch, the interface and the specification with the change written in, and the ECO plan in the implementation notes, and read the plan's claims against the routed netlists of release 1.5 and the trial ECO databases of both grades. It worked by reading and arithmetic every address class (0x00C, 0x020 to 0xFFC, each byte offset of each mapped word, writes to STATUS, LATENCY and CONFIG), back-to-back accesses with ``axi_bready`` and ``axi_rready`` held low while the next access waits, a configuration reset while both responses wait with SLVERR and the first access after it, a core reset alone, and scan shift. All of them answer as the interface states. Besides reading, the review ran:
+
+- a script that evaluates the tapped terms and the eleven spare cells of each side in both trial netlists for all 4,096 addresses and every value of the valid inputs, the pending flop, the synchronized reset and the error flop (65,536 cases for reads, 131,072 for writes). Next state, response bit and valid equal the RTL's in every case, in cycles with and without a handshake and in reset. Against release 1.5 the netlists differ only in the 22 spare cells, the inputs of the two response buffers and the scan inputs of the two flops behind the new ones.
+- a comparison of the routed wiring with release 1.5's. 51 nets differ at 1,100 MHz and 54 at 1,250 MHz, exactly the nets whose pins changed, and none of them changes an M6 or M7 shape or a V5 or V6 via.
+- the scan shift simulation script on both trial netlists with their chain lists (54 chains, chain 0 now 178 flops, both pass). Each new flop sits between the flops named in the chain list, takes its SE from the ``scan_en`` buffer tree and inverts like every other flop of the chain.
+- a timing session on each trial database with the project's constraints and the layout tool's extraction, not sign-off's parasitics. The new functional paths hold by at least 12.1 ps at FF (the write flop's D from ``axi_awaddr[4]`` at 1,100 MHz, where the release's worst is +10.3 ps), the scan paths into and out of the new flops by at least 12.7 ps, and setup slack on the new paths is over 500 ps.
+- the patched bench at the 1,100 MHz period (all twelve runs pass), the same bench on two mutants of the patch (A1), and the four-state reset simulation of the patched RTL (pass).
+
+The four-state reset simulation drives no AXI traffic, so both error flops stay unknown for the whole run. It shows that ``axi_bresp`` and ``axi_rresp`` stay 0 with those flops unknown while the valids are low, which is why the flops need no reset, and the kit's AOI21 model gives 0 with B high in the same way. It cannot show a loaded code, a response that waits at a reset, or the netlist, which the bench and the gate equations above cover. The review did not run the ECO's sign-off, DRC, LVS or antenna checks.
+
+No serious fault was found. The minor ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The bench sets address bits 6, 7, 9 and 10 only together with other high bits (0x7FC, 0x7FD, 0x7FF and 0xFFC). A patched RTL whose two unmapped decodes ignore bit 6 answers OKAY at 0x040 and passes all twelve bench runs, while the same mutant on bit 5 fails ``axi`` at 0x020. The sign-off fault ``slverr_decode`` has no build line yet, so ``faults`` fails until it is written.
+     - minor
+     - Bench (not made here): the address sweep reads and writes one word for each of bits 5 to 11 (0x020, 0x040, 0x080, 0x100, 0x200, 0x400, 0x800), and ``slverr_decode`` plants the bit 6 mutant.
+     - ``axi`` of the patched bench, sign-off ``faults`` and ``mutants``
+   * - A2
+     - The ECO sign-off configurations disagree with the plan. ``[frozen]`` names only M8, M9 and V8, so a route that moved the kept M6 or M7 wire of a tapped net (a scan enable branch, and at 1,250 MHz the other scan enable net and the misalignment term) would pass. ``except`` names ``spare_XX_sdfh_0`` and ``spare_YY_sdfh_0``, which match no cell, so ``frozen`` fails on its listed item and on the two new ``clk_cfg`` sinks. ``nets_rerouted`` allows 60 against the derived 54, so six more rerouted nets would pass.
+     - minor
+     - Flow (not made here): in both configurations the layers M6, M7, M8, M9, V5, V6, V7 and V8, the exception for ``spare_58_sdfh_0`` and ``spare_59_sdfh_0``, and ``nets_rerouted`` at most 54. The implementation notes now give the 1,250 MHz count, 54, which is the bound itself.
+     - sign-off ``frozen`` and goals at each grade
+   * - A3
+     - The interface has the response codes read 0 from the cycle a configuration reset arrives, but ``make reset-assertion`` times ``rst_cfg_n`` only to the ready and valid outputs, and sign-off's timer stops at the synchronizer's set pins, so nothing times the path through the new response gate. On the trial databases with the reset constraints, ``axi_bresp[1]`` falls at 522.0 ps of 1,088 ps (1,100 MHz) and 365.6 ps of 957 ps (1,250 MHz), 28.9 and 33.0 ps after ``axi_bvalid``, so it holds today.
+     - minor
+     - Flow (not made here): ``axi_bresp[1]`` and ``axi_rresp[1]`` join the ``rst_cfg_n`` outputs of the reset assertion check. Bit 0 is tied and has no path.
+     - ``make reset-assertion`` on the ECO database of each grade
+   * - A4
+     - The interface gave the cycle of the first AXI access after a configuration reset twice, and its response table listed ERROR among the registers that are written, although a write clears the bits written as 1.
+     - minor
+     - Made in the interface: the paragraph on the first access keeps only its code and refers to Configuration reset for the cycle, and ERROR has its own row.
+     - ``reset_cfg``, ``axi``
