@@ -355,19 +355,19 @@ No serious fault was found. The minor ones:
      - fix
      - covered by
    * - A1
-     - The bench sets address bits 6, 7, 9 and 10 only together with other high bits (0x7FC, 0x7FD, 0x7FF and 0xFFC). A patched RTL whose two unmapped decodes ignore bit 6 answers OKAY at 0x040 and passes all twelve bench runs, while the same mutant on bit 5 fails ``axi`` at 0x020. The sign-off fault ``slverr_decode`` has no build line yet, so ``faults`` fails until it is written.
+     - The bench sets address bits 6, 7, 9 and 10 only together with other high bits (0x7FC, 0x7FD, 0x7FF and 0xFFC). A patched RTL whose two unmapped decodes ignore bit 6 answers OKAY at 0x040 and passes all twelve bench runs, while the same mutant on bit 5 fails ``axi`` at 0x020. At the time of the review the sign-off fault ``slverr_decode`` had no build line.
      - minor
-     - Bench (not made here): the address sweep reads and writes one word for each of bits 5 to 11 (0x020, 0x040, 0x080, 0x100, 0x200, 0x400, 0x800), and ``slverr_decode`` plants the bit 6 mutant.
+     - Made in the bench patch: the address sweep reads and writes one word for each of bits 5 to 11 (0x020, 0x040, 0x080, 0x100, 0x200, 0x400, 0x800), and the bit 6 mutant then fails ``axi``. The sign-off fault ``slverr_decode`` plants a read decode that ignores the alignment, which fails ``axi`` too.
      - ``axi`` of the patched bench, sign-off ``faults`` and ``mutants``
    * - A2
      - The ECO sign-off configurations disagree with the plan. ``[frozen]`` names only M8, M9 and V8, so a route that moved the kept M6 or M7 wire of a tapped net (a scan enable branch, and at 1,250 MHz the other scan enable net and the misalignment term) would pass. ``except`` names ``spare_XX_sdfh_0`` and ``spare_YY_sdfh_0``, which match no cell, so ``frozen`` fails on its listed item and on the two new ``clk_cfg`` sinks. ``nets_rerouted`` allows 60 against the derived 54, so six more rerouted nets would pass.
      - minor
-     - Flow (not made here): in both configurations the layers M6, M7, M8, M9, V5, V6, V7 and V8, the exception for ``spare_58_sdfh_0`` and ``spare_59_sdfh_0``, and ``nets_rerouted`` at most 54. The implementation notes now give the 1,250 MHz count, 54, which is the bound itself.
+     - Made in both configurations: the layers M6, M7, M8, M9, V5, V6, V7 and V8, the exception for ``spare_58_sdfh_0`` and ``spare_59_sdfh_0``, and ``nets_rerouted`` at most 54. The implementation notes now give the 1,250 MHz count, 54, which is the bound itself.
      - sign-off ``frozen`` and goals at each grade
    * - A3
      - The interface has the response codes read 0 from the cycle a configuration reset arrives, but ``make reset-assertion`` times ``rst_cfg_n`` only to the ready and valid outputs, and sign-off's timer stops at the synchronizer's set pins, so nothing times the path through the new response gate. On the trial databases with the reset constraints, ``axi_bresp[1]`` falls at 522.0 ps of 1,088 ps (1,100 MHz) and 365.6 ps of 957 ps (1,250 MHz), 28.9 and 33.0 ps after ``axi_bvalid``, so it holds today.
      - minor
-     - Flow (not made here): ``axi_bresp[1]`` and ``axi_rresp[1]`` join the ``rst_cfg_n`` outputs of the reset assertion check. Bit 0 is tied and has no path.
+     - Made in the check: with ``RESET_ASSERTION_RESPONSES=1``, which the ECO's own checks set, ``axi_bresp[1]`` and ``axi_rresp[1]`` join the ``rst_cfg_n`` outputs. Bit 0 is tied and has no path.
      - ``make reset-assertion`` on the ECO database of each grade
    * - A4
      - The interface gave the cycle of the first AXI access after a configuration reset twice, and its response table listed ERROR among the registers that are written, although a write clears the bits written as 1.
