@@ -53,3 +53,39 @@ eyre_ddce_1250,setup_slack_ns,0.032782
 eyre_ddce_1250,synth_cells,56254
 eyre_ddce_1250,timed_endpoints,67052
 eyre_ddce_1250,wire_length_um,564123
+eyre_ddce_1250_eco,bench_field_latency_cycles,613
+eyre_ddce_1250_eco,bench_lanes,6
+eyre_ddce_1250_eco,bench_pass_cycles,598
+eyre_ddce_1250_eco,bench_read_latency_cycles,4
+eyre_ddce_1250_eco,cell_area_um2,11138.3
+eyre_ddce_1250_eco,core_area_um2,60382.2
+eyre_ddce_1250_eco,die_area_um2,60382.2
+eyre_ddce_1250_eco,excepted_endpoints,372
+eyre_ddce_1250_eco,exceptions,14
+eyre_ddce_1250_eco,hold_slack_ns,0.009467
+eyre_ddce_1250_eco,lane_cycles_per_pass,3588
+eyre_ddce_1250_eco,max_delays_ns,0.8
+eyre_ddce_1250_eco,period_ns,0.8
+eyre_ddce_1250_eco,power_mw,69.6156
+eyre_ddce_1250_eco,setup_slack_ns,0.032782
+eyre_ddce_1250_eco,synth_cells,56416
+eyre_ddce_1250_eco,timed_endpoints,67064
+eyre_ddce_1250_eco,wire_length_um,564362
+eyre_ddce_eco,bench_field_latency_cycles,613
+eyre_ddce_eco,bench_lanes,6
+eyre_ddce_eco,bench_pass_cycles,598
+eyre_ddce_eco,bench_read_latency_cycles,4
+eyre_ddce_eco,cell_area_um2,11059
+eyre_ddce_eco,core_area_um2,60382.2
+eyre_ddce_eco,die_area_um2,60382.2
+eyre_ddce_eco,excepted_endpoints,372
+eyre_ddce_eco,exceptions,14
+eyre_ddce_eco,hold_slack_ns,0.010268
+eyre_ddce_eco,lane_cycles_per_pass,3588
+eyre_ddce_eco,max_delays_ns,0.909
+eyre_ddce_eco,period_ns,0.909
+eyre_ddce_eco,power_mw,61.1511
+eyre_ddce_eco,setup_slack_ns,0.066129
+eyre_ddce_eco,synth_cells,55807
+eyre_ddce_eco,timed_endpoints,67064
+eyre_ddce_eco,wire_length_um,559359
