@@ -1,8 +1,7 @@
-diff --git a/rtl/axi_registers.sv b/rtl/axi_registers.sv
-index 3f0ea88..49145d5 100644
+diff -ru a/rtl/axi_registers.sv b/rtl/axi_registers.sv
 --- a/rtl/axi_registers.sv
 +++ b/rtl/axi_registers.sv
-@@ -49,6 +49,8 @@ module axi_registers
+@@ -49,6 +49,8 @@
    logic       write_handshake;
    logic       write_aligned;
    logic [9:0] write_word;
@@ -11,7 +10,7 @@ index 3f0ea88..49145d5 100644
  
    assign axi_awready     = ~rst & axi_awvalid & axi_wvalid & ~response_pending;
    assign axi_wready      = axi_awready;
-@@ -56,6 +58,18 @@ module axi_registers
+@@ -56,6 +58,18 @@
    assign write_aligned   = axi_awaddr[1:0] == 2'b00;
    assign write_word      = axi_awaddr[11:2];
  
@@ -30,7 +29,7 @@ index 3f0ea88..49145d5 100644
    always_ff @(posedge clk) begin
      if (rst) begin
        response_pending <= 1'b0;
-@@ -66,8 +80,15 @@ module axi_registers
+@@ -66,8 +80,15 @@
      end
    end
  
@@ -47,7 +46,7 @@ index 3f0ea88..49145d5 100644
  
    // WEIGHTS
    logic [2:0][15:0] weight_defaults;
-@@ -127,10 +148,14 @@ module axi_registers
+@@ -127,10 +148,14 @@
    logic        read_handshake;
    logic [9:0]  read_word;
    logic [31:0] read_value;
@@ -62,7 +61,7 @@ index 3f0ea88..49145d5 100644
  
    always_comb begin
      read_value = '0;
-@@ -166,7 +191,25 @@ module axi_registers
+@@ -166,7 +191,25 @@
      end
    end
  
@@ -89,11 +88,10 @@ index 3f0ea88..49145d5 100644
 +  assign axi_rresp  = {axi_rvalid & read_error, 1'b0};
  
  endmodule
-diff --git a/tb/ddce_tb_pkg.sv b/tb/ddce_tb_pkg.sv
-index aa11326..9acade1 100644
+diff -ru a/tb/ddce_tb_pkg.sv b/tb/ddce_tb_pkg.sv
 --- a/tb/ddce_tb_pkg.sv
 +++ b/tb/ddce_tb_pkg.sv
-@@ -45,6 +45,18 @@ package ddce_tb_pkg;
+@@ -45,6 +45,18 @@
  
    localparam int DEFAULT_WEIGHT [WEIGHTS] = '{32'h8000, 32'h4000, 32'h2AAB};
  
@@ -112,11 +110,10 @@ index aa11326..9acade1 100644
    typedef logic [103:0] coded_t [4];
  
    // Header of a decoded field: kind, modulations, data tones, segment mode
-diff --git a/tb/eyre_ddce_tb.sv b/tb/eyre_ddce_tb.sv
-index fdc4b09..12c263a 100644
+diff -ru a/tb/eyre_ddce_tb.sv b/tb/eyre_ddce_tb.sv
 --- a/tb/eyre_ddce_tb.sv
 +++ b/tb/eyre_ddce_tb.sv
-@@ -1209,6 +1209,41 @@ module eyre_ddce_tb;
+@@ -1209,6 +1209,41 @@
      end
    end
  
@@ -158,7 +155,7 @@ index fdc4b09..12c263a 100644
    // AXI TASKS
    task automatic cfg_wait(input int cycles);
      repeat (cycles) @(negedge clk_cfg);
-@@ -1311,7 +1346,8 @@ module eyre_ddce_tb;
+@@ -1311,7 +1346,8 @@
        #(cfg_low_ns / 2.0);
        if (!(rst_cfg_n && cfg_high_edges >= 2)) break;
        if (axi_bvalid) begin
@@ -168,7 +165,7 @@ index fdc4b09..12c263a 100644
          break;
        end
        waited++;
-@@ -1377,7 +1413,8 @@ module eyre_ddce_tb;
+@@ -1377,7 +1413,8 @@
        waited++;
      end
      data = axi_rdata;
@@ -178,7 +175,7 @@ index fdc4b09..12c263a 100644
      @(negedge clk_cfg);
      axi_rready = 0;
    endtask
-@@ -3116,13 +3153,7 @@ module eyre_ddce_tb;
+@@ -3116,13 +3153,7 @@
      expect_status("STATUS after a write");
  
      // Unmapped and unaligned addresses
@@ -193,7 +190,7 @@ index fdc4b09..12c263a 100644
      expect_register(ADDR_WEIGHT_0, 32'h1357, "WEIGHT_0 after unaligned writes");
      expect_register(ADDR_WEIGHT_2, 32'h2468, "WEIGHT_2 after unaligned writes");
      expect_register(ADDR_WEIGHT_4, 32'h9A78, "WEIGHT_4 after unaligned writes");
-@@ -3135,6 +3166,17 @@ module eyre_ddce_tb;
+@@ -3135,6 +3166,17 @@
      if (read_data != 32'h2468) fail($sformatf("read during a write returned 0x%0h, expected the old 0x2468", read_data));
      expect_register(ADDR_WEIGHT_2, 32'h7777, "WEIGHT_2 after the simultaneous write");
  
@@ -211,7 +208,7 @@ index fdc4b09..12c263a 100644
      // Every error flag, then write-1-to-clear one at a time
      push_beat(1, 5, 0, 0, 0);
      push_word(32'h0000_0001, 0, 1);
-@@ -3152,11 +3194,14 @@ module eyre_ddce_tb;
+@@ -3152,11 +3194,14 @@
      expect_pass();
      send_symbol(0, all);
      send_symbol(1, all);
@@ -226,7 +223,7 @@ index fdc4b09..12c263a 100644
      axi_write(ADDR_ERROR, 32'h2, 4'b0001);
      expect_flags(32'h1D, "SYMBOL_DROPPED cleared");
      axi_write(ADDR_ERROR, 32'h15, 4'b0010);
-@@ -3173,6 +3218,186 @@ module eyre_ddce_tb;
+@@ -3173,6 +3218,188 @@
  
      // DEC_CHECK set in the cycle of its clear
      clear_sweep();
@@ -250,13 +247,15 @@ index fdc4b09..12c263a 100644
 +    endcase
 +  endfunction
 +
-+  // Every word up to 0x01C at byte offsets 0 to 3, and words above with each address bit from 5 to 11 set
-+  // alone, read and then written with ones. A weight is written with its own value.
++  // Every word up to 0x01C at byte offsets 0 to 3, and the alias of every word with each address bit from
++  // 5 to 11 set alone, read and then written with ones. A weight is written with its own value.
 +  task automatic address_sweep();
 +    logic [11:0] addresses [$];
-+    logic [11:0] far [9] = '{12'h020, 12'h024, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFFC};
 +    for (int a = 0; a < 32; a++) addresses.push_back(12'(a));
-+    for (int i = 0; i < 9; i++) addresses.push_back(far[i]);
++    for (int b = 5; b < 12; b++) begin
++      for (int w = 0; w < 8; w++) addresses.push_back(12'(1 << b) | 12'(4 * w));
++    end
++    addresses.push_back(12'hFFC);
 +    foreach (addresses[i]) begin
 +      logic [31:0] data;
 +      expect_register(addresses[i], expected_read(addresses[i]), $sformatf("address sweep, 0x%03h", addresses[i]));
