@@ -8,12 +8,54 @@ The SoC places two copies, one for each radio. These notes give what the SoC nee
 over, time and test the block. Ports and their protocols are in the interface document (Eyre-DDCE
 interface).
 
-The design is release 1.5, commit f90e14d: release 1.2's RTL, built by one flow in both grades
-(``build/eyre_ddce/`` for 1,100 MHz, ``build/eyre_ddce_1250/`` for 1,250 MHz), with spare cells in the
-base, both signed off. Their sign-off and own checks are run 033, and run 034 rebuilt both from a clean
-checkout. Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose
-floorplan, pins, grid and flow are the same, and each names its run. What releases 1.5, 1.4 and 1.3 change
-for the SoC is listed first. Where no run record holds a figure, we name the make target that printed it.
+The design is release 1.6: release 1.5 (commit f90e14d, both grades with spare cells in the base) with
+a metal-only ECO that answers SLVERR to unmapped and unaligned AXI4-Lite addresses, made on the routed
+database of each grade (``build/eco/eyre_ddce/`` for 1,100 MHz, ``build/eco/eyre_ddce_1250/`` for 1,250
+MHz). Its sign-off and own checks are run 035. Most figures further below were measured on release 1.0 or
+1.2 (runs 018 to 028), whose floorplan, pins, grid and flow are the same, and each names its run. What
+releases 1.6 to 1.3 change for the SoC is listed first. Where no run record holds a figure, we name the
+make target that printed it.
+
+Release 1.6
+-----------
+
+Release 1.6 answers SLVERR (``2'b10``) on ``axi_rresp`` or ``axi_bresp`` to a read or write whose address
+selects no register: word 3 (0x00C), every word from 0x020 to 0xFFC, and every unaligned address. Such a
+read still returns 0 and such a write is still ignored. Mapped registers answer OKAY as before, writes to
+STATUS, LATENCY and CONFIG included. Release 1.5 and earlier answer OKAY to every access (Eyre-DDCE
+interface, AXI4-Lite). A driver that reads or writes outside the register map now sees a slave error.
+
+The base layers are release 1.5's exactly. No cell was added, removed, moved or resized: the change is made
+of 22 spare cells of modules 58 and 59, near the AXI4-Lite registers at the east edge, wired by metal.
+For the SoC:
+
+- The masks that change are V1, M2, V2, M3, V3, M4, V4 and M5, the same eight at both grades (``make
+  eco-masks``, ``build/eco/GRADE/7_eco.masks.txt``). Every base layer, M1, M6 to M9, V5 to V8 and all pin
+  layers are release 1.5's, so the block's base masks and both copies' base wafers stay as they are.
+- Ports, pin shapes, pin order, outline, supply pins and the reserved M7 tracks are unchanged, and the
+  abstract equals release 1.2's (``make abstract-compare``). Either grade stays a drop-in.
+- The SoC must take again the netlist, both SPEF files, the timing views of both modes, the scan chain list
+  and the spare list of the grade it places, from ``build/eco/GRADE/handoff/`` (``make eco-checks`` writes
+  them, or ``make FINAL=build/eco/eyre_ddce/7_eco HANDOFF=build/eco/eyre_ddce/handoff handoff``). The GDS
+  is ``build/eco/GRADE/7_eco.gds``.
+- ``axi_rresp[1]`` and ``axi_bresp[1]`` are now timed outputs of ``clk_cfg`` with the AXI4-Lite budget, with
+  at least 521 ps (1,100 MHz) and 548 ps (1,250 MHz) to spare at SS. Bit 0 of both stays tied low.
+- Chain 0, the ``clk_cfg`` chain, holds 178 flops, two more than before, and the two new flops sit in the
+  middle of it, so the test program must take the new chain list. The other 53 chains are unchanged.
+- The spare list marks the 22 used cells with their nets. 67 modules remain complete, and the registers of
+  the AXI4-Lite block are now up to 27.95 um from one.
+
+==========================================  ======================  ======================
+figure (run 035)                            1,100 MHz               1,250 MHz
+==========================================  ======================  ======================
+setup slack at SS / FF, ps                  +66.1 / +211.3          +32.8 / +159.8
+hold slack at SS / FF, ps                   +27.9 / +10.3           +26.3 / +9.5
+``clk_cfg`` setup, worst at SS, ps          +182.3 (+184.8 in 1.5)  +134.4 (+142.2 in 1.5)
+power on the workload, TT                   61.15 mW                69.62 mW
+static IR drop, worse rail                  0.72%                   0.80%
+nets rerouted, masks changed                51, 8                   54, 8
+==========================================  ======================  ======================
+
 
 Release 1.5
 -----------
