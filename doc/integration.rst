@@ -11,7 +11,7 @@ interface).
 The design is release 1.6: release 1.5 (commit f90e14d, both grades with spare cells in the base) with
 a metal-only ECO that answers SLVERR to unmapped and unaligned AXI4-Lite addresses, made on the routed
 database of each grade (``build/eco/eyre_ddce/`` for 1,100 MHz, ``build/eco/eyre_ddce_1250/`` for 1,250
-MHz). Its sign-off and own checks are run 035. Most figures further below were measured on release 1.0 or
+MHz). Its sign-off and own checks are run 035, and run 036 rebuilt both from a clean checkout. Most figures further below were measured on release 1.0 or
 1.2 (runs 018 to 028), whose floorplan, pins, grid and flow are the same, and each names its run. What
 releases 1.6 to 1.3 change for the SoC is listed first. Where no run record holds a figure, we name the
 make target that printed it.
@@ -43,7 +43,7 @@ For the SoC:
 - Chain 0, the ``clk_cfg`` chain, holds 178 flops, two more than before, and the two new flops sit in the
   middle of it, so the test program must take the new chain list. The other 53 chains are unchanged.
 - The spare list marks the 22 used cells with their nets. 67 modules remain complete, and the registers of
-  the AXI4-Lite block are now up to 27.95 um from one.
+  the AXI4-Lite block are now up to 27.95 um (28.13 um at 1,250 MHz) from one.
 
 ==========================================  ======================  ======================
 figure (run 035)                            1,100 MHz               1,250 MHz

@@ -58,3 +58,5 @@ release-1.5-clean-1100,f90e14d,6,54,make signoff with the release bars from a cl
 release-1.5-clean-1250,f90e14d,6,54,make signoff with the release bars from a clean checkout (PASS; 69 spare modules),32.78,0.00,9.47,0,0,33659,64283,034-release-1.5-clean-checkout.rst
 eco-1100,b73cc11,6,54,whole sign-off of the ECO database with --record (PASS; 22 spare cells used; 51 nets rerouted; 8 masks; power 61.15 mW),66.13,0.00,10.27,0,0,33580,63773,035-release-1.6-eco.rst
 eco-1250,b73cc11,6,54,whole sign-off of the ECO database with --record (PASS; 22 spare cells used; 54 nets rerouted; 8 masks; power 69.62 mW),32.78,0.00,9.47,0,0,33659,64283,035-release-1.6-eco.rst
+release-1.6-clean-1100,bb1006c,6,54,make signoff with the release bars from a clean checkout (PASS; ECO on release 1.5's base; 51 nets rerouted),66.13,0.00,10.27,0,0,33580,63773,036-release-1.6-clean-checkout.rst
+release-1.6-clean-1250,bb1006c,6,54,make signoff with the release bars from a clean checkout (PASS; ECO on release 1.5's base; 54 nets rerouted),32.78,0.00,9.47,0,0,33659,64283,036-release-1.6-clean-checkout.rst

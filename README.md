@@ -8,7 +8,7 @@ The layout of the 1,100 MHz grade of release 1.6 (`make eco-picture`, `flow/pict
 
 ## Targets and results
 
-Release 1.6 is commit bb1006c (later commits add records and documents only): release 1.5 with a metal-only ECO on the routed database of each grade that answers SLVERR to unmapped and unaligned AXI4-Lite addresses. The ECO uses 22 spare cells of two modules, adds, removes, moves and resizes no cell, reroutes 51 and 54 nets, and changes eight masks (V1, M2, V2, M3, V3, M4, V4, M5). `signoff run --record` on each grade's ECO database gave **SIGNOFF PASS**, 30 items passed at each grade, with sign-off's frozen check against release 1.5's routed database, and every own check passed on both ECO databases (runs/035-release-1.6-eco.rst). `tb/pending` is empty. Release 1.5's column is run 033. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Release 1.6 is commit bb1006c (later commits add records and documents only): release 1.5 with a metal-only ECO on the routed database of each grade that answers SLVERR to unmapped and unaligned AXI4-Lite addresses. The ECO uses 22 spare cells of two modules, adds, removes, moves and resizes no cell, reroutes 51 and 54 nets, and changes eight masks (V1, M2, V2, M3, V3, M4, V4, M5). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it with an empty HOME rebuilt release 1.5's base of both grades, found both equal to release 1.5's digests, applied the ECO and gave **SIGNOFF PASS** for each grade's ECO configuration, 31 items passed at each, with sign-off's frozen check against release 1.5's routed database, every own check passing on both ECO databases and the hand-off views of each checked against its flat timing, 34 of 34 steps in 77 minutes (runs/036-release-1.6-clean-checkout.rst). The same figures came from `signoff run --record` on each ECO database (runs/035-release-1.6-eco.rst). CI passed 17 of 17 in 14.6 minutes on a clean clone. `tb/pending` is empty. Release 1.5's column is run 033. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | 1,100 MHz (run 035) | 1,250 MHz (run 035) | release 1.5, 1,100 / 1,250 MHz (run 033) | source |
 | --- | --- | --- | --- | --- | --- |
@@ -39,10 +39,10 @@ Release 1.6 is commit bb1006c (later commits add records and documents only): re
 | timing views against the routed design | not specified | every interface group within 1.4 ps, both modes | within 1.3 ps | within 1.4 / 1.3 ps | `make handoff` |
 | reset assertion to the ready outputs, and from release 1.6 to the response bits | in the cycle the reset arrives | 121.8 ps to spare at SS (`dec_ready`), 566.0 ps (`axi_bresp[1]`) | 172.6 ps (`dec_ready`), 591.4 ps (`axi_bresp[1]`) | 121.8 / 172.6 ps (`dec_ready`) | `make reset-assertion` |
 | metal-only ECO against release 1.5 | no cell added, removed, moved or resized; nets rerouted at most 54 (own bound) | 0, 0, 0, 0; 51 nets; masks V1, M2, V2, M3, V3, M4, V4, M5 | 0, 0, 0, 0; 54 nets; same masks | none | sign-off frozen and goals, `make eco-masks` |
-| spare modules | every register within 25 um of a complete one in the base | 67 of 69 complete, 22 spare cells used, the farthest register 27.95 um from a complete one | 67 of 69, 22 used | 69 complete, worst register 22.65 / 22.49 um | `make spare-check` |
+| spare modules | every register within 25 um of a complete one in the base | 67 of 69 complete, 22 spare cells used, the farthest register 27.95 um from a complete one | 67 of 69, 22 used, 28.13 um | 69 complete, worst register 22.65 / 22.49 um | `make spare-check` |
 | cells as placed | about 50,000 (estimate) | 63,773 with the spares, 62,324 without (55,807 synthesized from the patched RTL), 2,009 hold buffers | 64,283, 62,834 (56,416), 2,123 hold buffers | 63,773 / 64,283 (56,054 / 56,254) | sign-off size, `make scan-report` |
 | routed signal wire | not specified | 559,359 um | 564,362 um | 559,135 / 564,123 um | sign-off routing |
-| bench, coverage, mutants | pass | 16 of 16 items on the patched bench, 100% lines, 99.7% branches, mutants 96.7% and 18 of 20 control (before the bench's alias sweep) | same | 100% and 18 of 20 | sign-off bench, coverage, mutants |
+| bench, coverage, mutants | pass | 16 of 16 items on the patched bench, 100% lines, 99.7% branches, mutants 100% and 18 of 20 control (run 036) | same | 100% and 18 of 20 | sign-off bench, coverage, mutants |
 | DRC, LVS, routing | clean | clean | clean | clean | sign-off drc, lvs, routing |
 
 ## Releases
@@ -97,7 +97,7 @@ Open (`tb/pending` is empty):
 - The clock stage moves each SRAM's clock gate once and accepts the lead it then gets. In release 1.4 the 1,250 MHz tree left the symbol buffers' leads at 34 to 68 ps after the tree against the 70 ps aimed at (57 to 74 ps at SS on the routed design), which costs hold buffers on the SRAM inputs and SLVT on the paths out of them (2,415 hold buffers and 2,082 SLVT cells then, 2,123 and 1,441 in release 1.5, with leads of 54 to 76 ps at SS). A trial that repeats the move until the lead is met ran on that grade only and was not adopted (runs/031).
 - Setup at SS fell again with the spares, from +75.1 to +66.1 ps at 1,100 MHz and from +44.5 to +32.8 ps at 1,250 MHz, and IR drop rose from 0.56% to 0.72% and from 0.62% to 0.80%. The fixed modules move placement and tree, the repairs then used fewer SLVT cells (59 and 1,441 against 470 and 2,082), and a large leaf clock buffer landed at a row end that the rails feed from one side (runs/033). Release 1.3 had +96.5 ps at 1,100 MHz, before the repair behind the tree closed the reset assertion (runs/031).
 - At 1,250 MHz the ECO taps the write handshake on the output of the `AND4x2` that makes `axi_awready`, which costs the combinational path from `axi_awvalid` to `axi_wready` 7.8 ps (+142.2 to +134.4 ps against its 643 ps budget), and 2.5 ps at 1,100 MHz where the tap is behind the `wready` buffer (runs/035). We left it.
-- After the ECO, the AXI4-Lite registers are up to 27.95 um from a complete spare module, beyond the 25 um that the base keeps, because modules 58 and 59 are used. The spare check reports that reach after an ECO and judges the 25 um only on a base.
+- After the ECO, the AXI4-Lite registers are up to 27.95 um (28.13 um at 1,250 MHz) from a complete spare module, beyond the 25 um that the base keeps, because modules 58 and 59 are used. The spare check reports that reach after an ECO and judges the 25 um only on a base.
 - Sign-off's frozen check counts each new pin's `VIA12` as a change on M1, so M1 is not among the frozen layers of the ECO configurations; the mask list shows M1 unchanged in the GDS.
 - The idle power run (`make power-idle`) was not repeated on the ECO databases, whose workload power is 2 to 3 uW above release 1.5's.
 - The reset assertion's paths into register data pins and clock gate enables are cut in the flow's repair, on the reasoning that the synchronized reset holds for two edges; the bench's reset runs stand for that, and no formal proof was run.
