@@ -49,12 +49,26 @@ module axi_registers
   logic       write_handshake;
   logic       write_aligned;
   logic [9:0] write_word;
+  logic       write_unmapped;
+  logic       write_error;    // SLVERR for the response waiting
 
   assign axi_awready     = ~rst & axi_awvalid & axi_wvalid & ~response_pending;
   assign axi_wready      = axi_awready;
   assign write_handshake = axi_awready;
   assign write_aligned   = axi_awaddr[1:0] == 2'b00;
   assign write_word      = axi_awaddr[11:2];
+
+  always_comb begin
+    if (write_aligned) begin
+      case (write_word)
+        WORD_WEIGHT_0, WORD_WEIGHT_2, WORD_WEIGHT_4,
+        WORD_STATUS, WORD_ERROR, WORD_LATENCY, WORD_CONFIG: write_unmapped = 1'b0;
+        default:                                            write_unmapped = 1'b1;
+      endcase
+    end else begin
+      write_unmapped = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,8 +80,15 @@ module axi_registers
     end
   end
 
+  // The error flops need no reset, since each code is gated by its valid.
+  always_ff @(posedge clk) begin
+    if (write_handshake) begin
+      write_error <= write_unmapped;
+    end
+  end
+
   assign axi_bvalid = ~rst & response_pending;
-  assign axi_bresp  = 2'b00;
+  assign axi_bresp  = {axi_bvalid & write_error, 1'b0};
 
   // WEIGHTS
   logic [2:0][15:0] weight_defaults;
@@ -127,10 +148,14 @@ module axi_registers
   logic        read_handshake;
   logic [9:0]  read_word;
   logic [31:0] read_value;
+  logic        read_aligned;
+  logic        read_unmapped;
+  logic        read_error;    // SLVERR for the data waiting
 
   assign axi_arready    = ~rst & ~read_pending;
   assign read_handshake = axi_arvalid & axi_arready;
   assign read_word      = axi_araddr[11:2];
+  assign read_aligned   = axi_araddr[1:0] == 2'b00;
 
   always_comb begin
     read_value = '0;
@@ -166,7 +191,25 @@ module axi_registers
     end
   end
 
+  always_comb begin
+    if (read_aligned) begin
+      case (read_word)
+        WORD_WEIGHT_0, WORD_WEIGHT_2, WORD_WEIGHT_4,
+        WORD_STATUS, WORD_ERROR, WORD_LATENCY, WORD_CONFIG: read_unmapped = 1'b0;
+        default:                                            read_unmapped = 1'b1;
+      endcase
+    end else begin
+      read_unmapped = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_handshake) begin
+      read_error <= read_unmapped;
+    end
+  end
+
   assign axi_rvalid = ~rst & read_pending;
-  assign axi_rresp  = 2'b00;
+  assign axi_rresp  = {axi_rvalid & read_error, 1'b0};
 
 endmodule

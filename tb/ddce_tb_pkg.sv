@@ -45,6 +45,18 @@ package ddce_tb_pkg;
 
   localparam int DEFAULT_WEIGHT [WEIGHTS] = '{32'h8000, 32'h4000, 32'h2AAB};
 
+  // RESPONSES
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Only the aligned address of a register answers OKAY
+  function automatic logic [1:0] response_for(input logic [11:0] address);
+    case (address)
+      ADDR_WEIGHT_0, ADDR_WEIGHT_2, ADDR_WEIGHT_4, ADDR_STATUS, ADDR_ERROR, ADDR_LATENCY, ADDR_CONFIG: return OKAY;
+      default: return SLVERR;
+    endcase
+  endfunction
+
   typedef logic [103:0] coded_t [4];
 
   // Header of a decoded field: kind, modulations, data tones, segment mode
