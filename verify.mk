@@ -40,7 +40,7 @@ signoff-function:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them. The grade steps run for
 # each speed grade.
-CI_STEPS = model-test reset-check cases eco-reset-check 1100:eco-bench
+CI_STEPS = model-test reset-check cases
 CI_GRADE_STEPS = signoff-function ci-flow equivalence check-floorplan check-rules early-global
 
 ci:
@@ -53,8 +53,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# The base of each grade from the checkout to GDS, the ECO on its routed database with the ECO's sign-off and
-# own checks, and the planted faults.
+# Each grade from the checkout to GDS with its whole sign-off, the own checks on its routed database, its
+# digest against the committed one, and the planted faults.
 .PHONY: signoff whole-signoff check-floorplan-cts check-floorplan-final floorplan-fault floorplan-routed-fault check-rules-final \
 	trunk-spacing-fault slvt-final shift-sim-final reset-assertion reset-assertion-fault macro-activity macro-activity-fault power-groups power-idle \
 	spare-check spare-check-fault spare-check-eco-fault
@@ -103,13 +103,12 @@ shift-sim-final: $(FINAL).odb
 
 # Each reset's assertion through its synchronizer's set pins to the ready outputs of its domain, in one session
 # for each corner on the parasitics of the hand-off views. HANDOFF is set after this file is read, so the
-# recipe makes those itself. RESET_ASSERTION_RESPONSES=1 adds bit 1 of the AXI4-Lite responses, which
-# release 1.6 drives.
+# recipe makes those itself. Bit 1 of each AXI4-Lite response follows its valid, so it is among them.
 reset-assertion: $(FINAL).odb
 	$(MAKE) --no-print-directory $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
 	@status=0; for corner in slow fast; do \
 	    log=$(CHECK_DIR)/reset_assertion.$$corner.log; \
-	    RESET_ASSERTION_CORNER=$$corner RESET_ASSERTION_DB=$(FINAL).odb $(if $(RESET_ASSERTION_RESPONSES),RESET_ASSERTION_RESPONSES=1) \
+	    RESET_ASSERTION_CORNER=$$corner RESET_ASSERTION_DB=$(FINAL).odb \
 	    RESET_ASSERTION_SPEF=$(HANDOFF)/$(DESIGN).$$corner.spef $(LAYOUT) scripts/reset_assertion.tcl > $$log 2>&1 \
 	    || status=1; \
 	    if grep -q "^corner " $$log; then sed -n '/^corner /,$$p' $$log; else tail -20 $$log; fi; \
@@ -191,11 +190,11 @@ power-groups:
 power-idle: $(BUILD)/6_final.gds
 	signoff run signoff/$(CONFIG)_idle.toml --only power --out build/signoff-idle/$(CONFIG)
 
-# Release 1.5 was signed off whole at its commit, so the base of each grade is built to GDS and its database
-# serves the ECO and the planted faults. whole-signoff still runs the base's own sign-off by hand.
-SIGNOFF_STEPS = reset-check macro-activity-fault 1100:eco-power-groups 1250:eco-power-groups
-SIGNOFF_GRADE_STEPS = gds eco-digest eco eco-masks eco-signoff eco-checks eco-digest-fault eco-masks-fault clock-report-fault \
-	trunk-spacing-fault floorplan-fault floorplan-routed-fault spare-check-fault spare-check-eco-fault abstract-tracks-fault
+SIGNOFF_STEPS = reset-check macro-activity-fault 1100:power-groups 1250:power-groups
+SIGNOFF_GRADE_STEPS = gds whole-signoff eco-digest check-floorplan check-floorplan-cts check-rules-final slvt-final \
+	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
+	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion reset-assertion-fault \
+	macro-activity power-idle spare-check spare-check-fault spare-check-eco-fault eco-digest-fault eco-masks-fault
 
 # SIGNOFF_FLAGS=--release judges with the release bars.
 SIGNOFF_FLAGS ?=

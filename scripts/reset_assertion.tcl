@@ -23,13 +23,9 @@ read_sdc constraints/func.sdc
 # RESETS AND THE OUTPUTS THEY CLEAR AT ONCE
 set domains {
     rst_core_n u_core_reset {est_req_ready dec_ready}
-    rst_cfg_n  u_cfg_reset  {axi_*ready axi_bvalid axi_rvalid}
+    rst_cfg_n  u_cfg_reset  {axi_*ready axi_bvalid axi_rvalid axi_bresp[1] axi_rresp[1]}
 }
 
-# From release 1.6 bit 1 of each response follows its valid, and so clears with it.
-if {[info exists ::env(RESET_ASSERTION_RESPONSES)]} {
-    lset domains 5 [concat [lindex $domains 5] {axi_bresp[1] axi_rresp[1]}]
-}
 set failures {}
 
 set covered {}

@@ -52,3 +52,7 @@ fails = "bench:run/test=reset_core"
 [[fault]]
 patch = "tests/faults/verdict_ignored.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slverr_decode.patch"
+fails = "bench:run/test=axi"
