@@ -25,8 +25,8 @@ reason = "holding registers, loaded before their side raises request or acknowle
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["axi_bresp", "axi_rresp"]
-reason = "every access is answered OKAY, as the interface document states"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "an access is answered OKAY (0) or SLVERR (2), so bit 0 of each response is always 0, as the interface document states"
 
 [[allow]]
 what = "unread_input"
