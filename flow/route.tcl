@@ -100,6 +100,49 @@ foreach inst [$block getInsts] {
     dict set before $inst [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# EXCESS HOLD BUFFERS
+# Hold is first repaired on global routes, and their estimates can ask for more delay than the extracted
+# wires need: at 1,250 MHz an estimate request input kept four hold buffers and 40 ps of hold slack at FF on
+# the block's worst setup path. A hold buffer whose paths keep 10 ps of hold at both corners without it is
+# taken out, on the worst setup paths first, and the repair below puts back any that routing then asks for.
+set recovered_nets {}
+set candidates {}
+foreach inst [get_cells -quiet hold*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    lappend candidates [list [get_property $output slack_max] [get_full_name $inst]]
+}
+set removed 0
+foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set spare_hold 1
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay min -corner $corner -through $output] 0]
+        if {$path eq ""} {
+            set spare_hold 0
+            break
+        }
+        set arrivals [dict create]
+        foreach point [$path points] {
+            dict set arrivals [get_full_name [$point pin]] [$point arrival]
+        }
+        set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals [get_full_name $input]]}]
+        if {[$path slack] - $delay < 10e-12} {
+            set spare_hold 0
+            break
+        }
+    }
+    if {!$spare_hold} continue
+    foreach pin [list $input $output] {
+        lappend recovered_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    remove_buffers $name
+    incr removed
+}
+puts "Hold buffers: $removed of [llength $candidates] taken out"
+
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
@@ -108,6 +151,12 @@ detailed_placement
 check_placement -verbose
 
 set touched [dict create]
+foreach net_name $recovered_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+        dict set touched $net 1
+    }
+}
 foreach inst [$block getInsts] {
     if {[dict exists $before $inst] &&
         [dict get $before $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
