@@ -353,5 +353,32 @@ proc finish_route {stem} {
     }
     hold_trunk_wires 0
     detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -check_only
+
+    # The router can leave a violation that its own repair does not clear, such as two cuts of one net too
+    # close where it steps between tracks at a pin. Those signal nets lose their wires and are routed again.
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        set names {}
+        set report [open $stem.drc.rpt]
+        while {[gets $report line] >= 0} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                if {$name ni {VDD VSS} && $name ni $names} {
+                    lappend names $name
+                }
+            }
+        }
+        close $report
+        if {[llength $names] == 0} break
+        puts "Violations, round $round: nets routed again: $names"
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+            -or_seed [expr {10 + $round}]
+        detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -check_only
+    }
     puts "Antenna violations: [check_antennas -report_file $stem.antenna.rpt]"
 }
