@@ -374,3 +374,50 @@ No serious fault was found. The minor ones:
      - minor
      - Made in the interface: the paragraph on the first access keeps only its code and refers to Configuration reset for the cycle, and ERROR has its own row.
      - ``reset_cfg``, ``axi``
+
+Compact floorplan (release 1.8)
+-------------------------------
+
+The floorplan plan of the compact derivative (implementation notes, Compact derivative) was reviewed for the commonest failures of a smaller outline: congestion where the buses converge, macro pin access, the reserved M7 tracks over a shorter width, the trunk's spacing, hold on the FFT inputs and IR drop over a smaller grid. The review read the plan, the grades' floorplan, pin, grid, rule and stage scripts, the kit's LEFs and track grids, and the routed 1,100 MHz grade of release 1.7, and worked the cases by arithmetic and by scripts of its own on those files. It ran the spare site script on a floor of the compact outline and simulated the pin script's spreading of the east pins. It ran no layout stage, routing or sign-off. The first placement and route of the compact outline ran while the review was under way, on the pin script that the review then read.
+
+The review recomputed and found right the outline (668 by 0.432 um and 84 by 2.16 um, 52,359 um2, 59.9% at the floorplan), the macro places, the rows (about 24,545 um2) and their density, the east pin count against the free M6 tracks, the ``clk_core`` pin's clearance, the nets across the narrower pair gaps, the spare lattice (60 modules) and the FFT registers' clock spread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - ``clk_cfg`` and ``rst_cfg_n`` are the last two pins of the upper east group. Both fall on the top M6 strap pair (178.569 to 179.241 um), and stepping them off the straps puts them on adjacent M6 tracks at 179.344 and 179.408 um, 0.032 um apart. The ``clk_cfg`` port net carries the trunk's double-spacing rule (0.064 um on M6), which was harmless on the grades' M4 pins.
+     - serious
+     - Made in the pin script: a clock pin keeps a free track on each side, and a pin that no track on the edge can take stops the floorplan. ``clk_cfg`` lands at 179.344 um and ``rst_cfg_n`` at 179.472 um.
+     - the manufacturability check's trunk spacing figure, and sign-off ``routing``, on the compact derivative's routed database
+   * - B2
+     - The pin script kept a pin's centre 0.064 um from a strap's edge, but M6's spacing beside a wire wider than 0.033 um is 0.072 um, so a 0.032 um pin needs 0.088 um. A simulation of the spreading puts 12 of the 294 east pins 0.055 to 0.071 um from a strap (a pin at 28.112 um against a strap edge at 28.041 um), and the pins are fixed.
+     - serious
+     - Made in the pin script: 0.088 um from the strap's edge to the pin's centre.
+     - sign-off ``routing`` and ``drc`` on the compact derivative
+   * - B3
+     - The plan's pair and channel figures ignored the 0.432 um snap of each bank: pairs come out 43.504 um wide and 0.992 um apart, and the east channel 22.16 um with 17.84 um of rows.
+     - minor
+     - Made in the plan.
+     - ``make check-floorplan`` on the compact derivative
+   * - B4
+     - The plan counted 1,127 reserved M7 tracks. The die has 4,509 M7 tracks, and tracks 0 to 4,508 in steps of 4 make 1,128.
+     - minor
+     - Made in the plan.
+     - ``make handoff`` (the reserved tracks in the abstract) on the compact derivative
+   * - B5
+     - The plan's IR baseline of 0.5 to 0.56% was out of date: releases 1.5 and 1.6 read 0.72%, which scales to about 0.83% over the smaller area, and the worst point is a row end fed from one side, which the compact outline recreates at the east channel's west end.
+     - minor
+     - Made in the plan, which now counts on the row end feeds of release 1.7.
+     - sign-off ``ir`` on the compact derivative
+   * - B6
+     - The plan put the east port logic in the east channel and the worst congestion at the channels' north ends. In the grade only the lower east pins' logic sits in the east channel, the AXI4-Lite registers and crossings sit at the north-east with their nets climbing over the east buffer on M7, and the worst global-route edge (92%) is where chain 0's bank read data crosses pair 0's west bank on M6 to the read select in the west channel.
+     - minor
+     - Made in the plan.
+     - the congestion report of the compact derivative's global route
