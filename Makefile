@@ -8,8 +8,23 @@ export SPEED_GRADE
 ifeq ($(filter $(SPEED_GRADE),1100 1250),)
 $(error SPEED_GRADE must be 1100 or 1250)
 endif
+
+# OUTLINES
+# Both grades share one outline and are drop-ins for each other. OUTLINE=compact builds the 1,100 MHz grade
+# in the compact derivative's smaller outline, with its own pin positions and abstract.
+OUTLINE ?= grade
+export OUTLINE
+ifeq ($(filter $(OUTLINE),grade compact),)
+$(error OUTLINE must be grade or compact)
+endif
+ifeq ($(OUTLINE)$(SPEED_GRADE),compact1250)
+$(error the compact derivative is built at 1,100 MHz only)
+endif
+
+# The loops of make ci and make signoff run each configuration by its grade, or by compact.
 GRADES = 1100 1250
-CONFIG = $(DESIGN)$(if $(filter 1250,$(SPEED_GRADE)),_1250)
+CONFIGS = $(GRADES) compact
+CONFIG = $(DESIGN)$(if $(filter compact,$(OUTLINE)),_compact,$(if $(filter 1250,$(SPEED_GRADE)),_1250))
 CORE_PERIOD_NS = $(if $(filter 1250,$(SPEED_GRADE)),0.8,0.909)
 BUILD ?= build/$(CONFIG)
 RESULTS = $(abspath $(BUILD))
@@ -44,7 +59,7 @@ gds: $(BUILD)/6_final.gds
 # rewritten only when that hash differs, and the stage depends on its stamp alone.
 define stamp
 	@mkdir -p $(BUILD)
-	@{ echo '$(2) grade $(SPEED_GRADE)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(2) grade $(SPEED_GRADE) outline $(OUTLINE)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -158,8 +173,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.gds.stamp
 	@tail -1 $(BUILD)/6_final.gds.log
 
 # LAYOUT PICTURE, CLOCK AND SCAN REPORTS
+LAYOUT_PICTURE = runs/layout$(patsubst $(DESIGN)%,%,$(CONFIG)).png
+
 layout-picture: $(BUILD)/6_final.odb
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/layout.png $(PICTURE) flow/picture.tcl \
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(LAYOUT_PICTURE) $(PICTURE) flow/picture.tcl \
 	    > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 
 clock-report: $(FINAL).odb
@@ -241,7 +258,7 @@ include verify.mk
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints, timing views and the rule report for chip integration, from the
 # checked database into a folder of their own. Each timing view is written in a session with its corner alone.
-HANDOFF ?= build/handoff$(if $(filter 1250,$(SPEED_GRADE)),_1250)
+HANDOFF ?= build/handoff$(patsubst $(DESIGN)%,%,$(CONFIG))
 HANDOFF_RESULTS = $(abspath $(HANDOFF))
 HANDOFF_CORNERS = slow typical fast
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -259,11 +276,19 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 # The outline, pins and supply obstructions of the abstract must be those of release 1.1, which release 1.2
-# kept, at either speed grade.
+# kept, at either speed grade. The compact derivative's must be those of its first release, 1.8.
+ABSTRACT_REFERENCE = tests/cases/abstract_$(if $(filter compact,$(OUTLINE)),compact_release_1.8,release_1.1).txt
+
 abstract-compare: $(HANDOFF)/$(DESIGN).lef
 	python3 scripts/abstract_summary.py $< > $(HANDOFF)/abstract_summary.txt
-	tail -n +2 tests/cases/abstract_release_1.1.txt | diff -u - $(HANDOFF)/abstract_summary.txt
-	@echo "abstract-compare: outline, pins and supply obstructions as in releases 1.1 and 1.2"
+	tail -n +2 $(ABSTRACT_REFERENCE) | diff -u - $(HANDOFF)/abstract_summary.txt
+	@echo "abstract-compare: outline, pins and supply obstructions as in $(ABSTRACT_REFERENCE)"
+
+# Writes the compact derivative's reference from the abstract of its first release.
+abstract-reference-compact: $(HANDOFF)/$(DESIGN).lef
+	@test "$(OUTLINE)" = compact || { echo "abstract-reference-compact: set OUTLINE=compact"; exit 1; }
+	{ echo "# Written by scripts/abstract_summary.py from the abstract LEF of the compact derivative of release 1.8 (make OUTLINE=compact abstract-reference-compact). Do not edit."; \
+	    python3 scripts/abstract_summary.py $<; } > tests/cases/abstract_compact_release_1.8.txt
 
 $(HANDOFF)/abstract.stamp: FORCE | $(FINAL).odb
 	@mkdir -p $(HANDOFF)

@@ -3,9 +3,9 @@
 # ECO's GDS changes, and the spare check and list with a list of used spares (verify.mk, Makefile).
 ECO = build/eco
 ECO_DIR = $(ECO)/$(CONFIG)
-BASE_RELEASE = 1.7
+BASE_RELEASE = $(if $(filter compact,$(OUTLINE)),1.8,1.7)
 BASE_DIGEST = eco/base_$(CONFIG).digest
-GRADE_NAME = $(if $(filter 1250,$(SPEED_GRADE)),1$(comma)250,1$(comma)100) MHz
+BASE_NAME = $(if $(filter compact,$(OUTLINE)),compact derivative,$(if $(filter 1250,$(SPEED_GRADE)),1$(comma)250,1$(comma)100) MHz grade)
 
 .PHONY: eco-digest eco-digest-write eco-digest-fault eco-masks eco-masks-fault
 
@@ -22,7 +22,7 @@ $(ECO_DIR)/base_digest.txt: $(BUILD)/6_final.odb $(BASE_DIGEST) scripts/base_dig
 
 eco-digest-write: $(BUILD)/6_final.odb
 	python3 scripts/base_digest.py write $(BUILD)/6_final.def --out $(BASE_DIGEST) \
-	    --source "the 6_final.def of the $(GRADE_NAME) grade of release $(BASE_RELEASE)"
+	    --source "the 6_final.def of the $(BASE_NAME) of release $(BASE_RELEASE)"
 	@head -1 $(BASE_DIGEST)
 
 # The digest must refuse a base with one cell moved by a site.

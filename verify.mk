@@ -40,17 +40,26 @@ signoff-function:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them. The grade steps run for
 # each speed grade.
+# The compact derivative shares the 1,100 MHz grade's RTL, bench and constraints, so it takes only the flow
+# steps. A step names its configuration as a grade or as compact.
 CI_STEPS = model-test reset-check cases
 CI_GRADE_STEPS = signoff-function ci-flow equivalence check-floorplan check-rules early-global
+CI_COMPACT_STEPS = ci-flow equivalence check-floorplan check-rules early-global
 
-ci:
-	@passed=0; failed=0; for step in $(CI_STEPS) $(foreach grade,$(GRADES),$(addprefix $(grade):,$(CI_GRADE_STEPS))); do \
+define configured_steps
+	@passed=0; failed=0; for step in $(1); do \
 	    echo "=== $$step"; \
-	    case $$step in *:*) grade=$${step%%:*}; target=$${step#*:};; *) grade=$(SPEED_GRADE); target=$$step;; esac; \
-	    if $(MAKE) --no-print-directory SPEED_GRADE=$$grade $$target; then passed=$$((passed + 1)); \
+	    case $$step in *:*) config=$${step%%:*}; target=$${step#*:};; *) config=$(SPEED_GRADE); target=$$step;; esac; \
+	    case $$config in compact) settings="OUTLINE=compact SPEED_GRADE=1100";; *) settings="OUTLINE=grade SPEED_GRADE=$$config";; esac; \
+	    if $(MAKE) --no-print-directory $$settings $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+ci:
+	$(call configured_steps,$(CI_STEPS) $(foreach grade,$(GRADES),$(addprefix $(grade):,$(CI_GRADE_STEPS))) \
+	    $(addprefix compact:,$(CI_COMPACT_STEPS)))
 
 # SIGN-OFF
 # Each grade from the checkout to GDS with its whole sign-off, the own checks on its routed database, its
@@ -190,7 +199,7 @@ power-groups:
 power-idle: $(BUILD)/6_final.gds
 	signoff run signoff/$(CONFIG)_idle.toml --only power --out build/signoff-idle/$(CONFIG)
 
-SIGNOFF_STEPS = reset-check macro-activity-fault 1100:power-groups 1250:power-groups
+SIGNOFF_STEPS = reset-check macro-activity-fault $(addsuffix :power-groups,$(CONFIGS))
 SIGNOFF_GRADE_STEPS = gds whole-signoff eco-digest check-floorplan check-floorplan-cts check-rules-final slvt-final \
 	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
 	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion reset-assertion-fault \
@@ -203,13 +212,7 @@ whole-signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 
 signoff:
-	@passed=0; failed=0; for step in $(foreach grade,$(GRADES),$(addprefix $(grade):,$(SIGNOFF_GRADE_STEPS))) $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    case $$step in *:*) grade=$${step%%:*}; target=$${step#*:};; *) grade=$(SPEED_GRADE); target=$$step;; esac; \
-	    if $(MAKE) --no-print-directory SPEED_GRADE=$$grade $$target; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call configured_steps,$(foreach config,$(CONFIGS),$(addprefix $(config):,$(SIGNOFF_GRADE_STEPS))) $(SIGNOFF_STEPS))
 
 # OTHER LANE COUNTS
 # The bench can't set the design's parameters, so each run takes a copy of the top with another default.

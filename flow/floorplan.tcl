@@ -27,10 +27,27 @@ proc macros_of {master} {
 }
 
 # OUTLINE
-# The outline was fixed at RTL freeze for 52% starting utilization at 1.6 to 1, so a netlist change no longer
-# moves it. The core sits on the die's edge.
-set width 310.608
-set height 194.4
+# The grades' outline was fixed at RTL freeze for 52% starting utilization at 1.6 to 1, so a netlist change
+# no longer moves it. The compact derivative's is sized for 60%, stands its east buffer column on the east
+# edge and brings the bank pairs closer. The core sits on the die's edge.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "grade"}]
+switch $outline {
+    grade {
+        set width 310.608
+        set height 194.4
+        set east_band 15.12
+        set pair_gap 4.32
+    }
+    compact {
+        set width 288.576
+        set height 181.44
+        set east_band 0
+        set pair_gap 0.864
+    }
+    default {
+        error "unknown outline $outline"
+    }
+}
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 source flow/settings.tcl
@@ -63,13 +80,11 @@ set macro_height [expr {max([$buffer_master getHeight], [$bank_master getHeight]
 set halo 2.16
 set halo_y 1.08
 set south_band 15.12
-set east_band 15.12
 set pair_channel 10.0
-set pair_gap [expr {2 * $halo}]
 
 # SYMBOL BUFFERS
-# Two columns stand on the south edge, chains 0 and 1 on the west edge and chains 2 and 3 set in from
-# the east edge by the port band. Pins face the core.
+# Two columns stand on the south edge, chains 0 and 1 on the west edge and chains 2 and 3 on the east
+# edge or set in from it by the east band. Pins face the core.
 set east_column [snap [expr {$width - $east_band - $buffer_width}] 0.432]
 set upper [expr {$macro_height + 2 * $halo_y}]
 place_macro -macro_name [[lindex $buffers 0] getName] -location "0 0" -orientation MY -exact
@@ -119,9 +134,16 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -
     -halo_width_x $halo -halo_width_y $halo_y -row_min_width 14
 
 # PINS, GRID, RULES, SCAN, SPARES
-# Spares come after the scan swap, which leaves them out of the functional flops.
-source flow/pins.tcl
-source flow/pdn.tcl
+# Without an east band the east pins go on M6, so the grid comes first and the pins keep off its straps.
+# With one, the pins come first, as in every release of the grades, since the grid then trims its straps
+# around them. Spares come after the scan swap, which leaves them out of the functional flops.
+if {$east_band > 0} {
+    source flow/pins.tcl
+    source flow/pdn.tcl
+} else {
+    source flow/pdn.tcl
+    source flow/pins.tcl
+}
 source flow/rules.tcl
 source flow/scan_swap.tcl
 source flow/spares.tcl

@@ -127,7 +127,9 @@ gui::show {
         set bottom -35
     }
 
-    save_image -area "-2 $bottom [expr {$width + 9}] [expr {$height + 2}]" -width 800 $::env(PICTURE_PNG)
+    # One scale for every outline, 800 pixels across the grades' picture, so pictures compare by eye.
+    set pixels [expr {round(($width + 11) * 800 / 321.608)}]
+    save_image -area "-2 $bottom [expr {$width + 9}] [expr {$height + 2}]" -width $pixels $::env(PICTURE_PNG)
 } false
 if {![file exists $::env(PICTURE_PNG)]} {
     error "no image written to $::env(PICTURE_PNG)"

@@ -1,9 +1,34 @@
 # South pins sit on M3 and east pins on M4, layers that carry no supply, at least one track pitch apart.
+# Where the east buffer column stands on the east edge, the east pins go on M6 over it, off the supply
+# straps, since an M4 pin there would touch the macro's own M4.
 set pin_file $::env(PIN_FILE)
 set south_pitch 0.036
 set south_offset 0.009
-set east_pitch 0.048
-set east_offset 0.012
+if {$east_band > 0} {
+    set east_layer M4
+    set east_pitch 0.048
+    set east_offset 0.012
+} else {
+    set east_layer M6
+    set east_pitch 0.064
+    set east_offset 0.016
+}
+
+# Supply straps on the east pins' layer, widened by the spacing beside a wide wire (0.072 um on M6) and
+# half a pin.
+set strap_bands {}
+set pin_clearance [expr {round(0.088 * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $east_layer} {
+                lappend strap_bands [list [expr {[$box yMin] - $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
+            }
+        }
+    }
+}
 
 set groups {}
 set channel [open $pin_file]
@@ -14,7 +39,12 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set ports [lmap term [$block getBTerms] { $term getName }]
+set ports {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+        lappend ports [$term getName]
+    }
+}
 set listed [concat {*}[dict values $groups]]
 foreach port $ports {
     if {$port ni $listed} { error "port $port has no line in $pin_file" }
@@ -23,18 +53,40 @@ foreach port $listed {
     if {$port ni $ports} { error "$pin_file names $port, which the design lacks" }
 }
 
+proc on_strap {position} {
+    set y [expr {round($position * $::dbu)}]
+    foreach band $::strap_bands {
+        if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Spreads ports evenly over [low, high] along an edge, each on a track.
 proc spread {ports edge low high pitch offset} {
     set count [llength $ports]
     set step [expr {($high - $low) / max($count, 1)}]
     if {$step < $pitch} { error "[llength $ports] pins need more than [expr {$high - $low}] um on the $edge edge" }
     set position [expr {$low + $step / 2}]
+    set last -1.0
+    set last_clock 0
     foreach port $ports {
         set track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
         if {$edge eq "south"} {
             place_pin -pin_name $port -layer M3 -location "$track 0" -force_to_die_boundary
         } else {
-            place_pin -pin_name $port -layer M4 -location "$::width $track" -force_to_die_boundary
+            # A clock pin carries the trunk's double spacing, so it keeps a free track on each side.
+            set gap [expr {($port in {clk_core clk_cfg} || $last_clock) ? 2 * $pitch : $pitch}]
+            while {[on_strap $track] || $track < $last + $gap - 0.001} {
+                set track [expr {$track + $pitch}]
+            }
+            if {$track > $::height - $pitch} {
+                error "no track left on the $edge edge for $port"
+            }
+            set last $track
+            set last_clock [expr {$port in {clk_core clk_cfg}}]
+            place_pin -pin_name $port -layer $::east_layer -location "$::width $track" -force_to_die_boundary
         }
         set position [expr {$position + $step}]
     }

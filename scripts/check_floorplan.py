@@ -12,7 +12,9 @@ LEF_FILES = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "fakeram7_256x256.lef", "fakeram_256x128.lef"]
 
-UTILIZATION = (50.0, 58.0)      # percent, placed; 52 at the floorplan
+OUTLINE = os.environ.get("OUTLINE", "grade")
+UTILIZATION = {"grade": (50.0, 58.0),      # percent, placed; 52 at the floorplan
+               "compact": (58.0, 68.0)}    # 60 at the floorplan
 ASPECT = (1.5, 1.7)             # width over height
 CHAIN_LIMIT = 300
 SIGNAL_LAYERS = ("M2", "M7")
@@ -297,9 +299,12 @@ def check_outline(design, masters, misses):
     core = (right - left) * (top - bottom)
     utilization = 100 * (cells + macros) / core
     print(f"utilization: {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
-          f"core {core:.0f} um2)")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        misses.append(f"utilization {utilization:.1f}% is outside {UTILIZATION[0]} to {UTILIZATION[1]}%")
+          f"core {core:.0f} um2, {OUTLINE} outline)")
+    if OUTLINE not in UTILIZATION:
+        raise Miss(f"no utilization target for the outline {OUTLINE}")
+    low, high = UTILIZATION[OUTLINE]
+    if not low <= utilization <= high:
+        misses.append(f"utilization {utilization:.1f}% is outside {low} to {high}%")
 
 
 def placed_macros(design):
