@@ -60,3 +60,6 @@ eco-1100,b73cc11,6,54,whole sign-off of the ECO database with --record (PASS; 22
 eco-1250,b73cc11,6,54,whole sign-off of the ECO database with --record (PASS; 22 spare cells used; 54 nets rerouted; 8 masks; power 69.62 mW),32.78,0.00,9.47,0,0,33659,64283,035-release-1.6-eco.rst
 release-1.6-clean-1100,bb1006c,6,54,make signoff with the release bars from a clean checkout (PASS; ECO on release 1.5's base; 51 nets rerouted),66.13,0.00,10.27,0,0,33580,63773,036-release-1.6-clean-checkout.rst
 release-1.6-clean-1250,bb1006c,6,54,make signoff with the release bars from a clean checkout (PASS; ECO on release 1.5's base; 54 nets rerouted),32.78,0.00,9.47,0,0,33659,64283,036-release-1.6-clean-checkout.rst
+release-1.7-1100,b19d25b,6,54,whole sign-off with --record (PASS; row end feeds; excess hold buffers taken out),84.75,0.00,9.46,0,0,33435,63246,037-release-1.7.rst
+release-1.7-1250,b19d25b,6,54,whole sign-off with --record (PASS; row end feeds; excess hold buffers taken out),44.54,0.00,9.45,0,0,33508,63904,037-release-1.7.rst
+compact-1100,b19d25b,6,54,whole sign-off with --record of eyre_ddce_compact (PASS; die 52359 um2),94.45,0.00,10.29,0,0,33363,62382,038-compact-derivative.rst
