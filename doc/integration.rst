@@ -1,20 +1,97 @@
 Eyre-DDCE integration notes
 ===========================
 
-``eyre_ddce`` is one flat hard macro in ASAP7 with about 64,000 standard cells and twelve SRAM macros. It
+``eyre_ddce`` is one flat hard macro in ASAP7 with about 63,000 standard cells and twelve SRAM macros. It
 comes in two speed grades, with ``clk_core`` at 1.1 GHz and ``clk_cfg`` at up to 550 MHz, or ``clk_core`` at
-1.25 GHz and ``clk_cfg`` at up to 625 MHz.
+1.25 GHz and ``clk_cfg`` at up to 625 MHz, and as a compact derivative of the 1.1 GHz grade in a smaller
+outline.
 The SoC places two copies, one for each radio. These notes give what the SoC needs to place, supply, route
 over, time and test the block. Ports and their protocols are in the interface document (Eyre-DDCE
 interface).
 
-The design is release 1.6: release 1.5 (commit f90e14d, both grades with spare cells in the base) with
-a metal-only ECO that answers SLVERR to unmapped and unaligned AXI4-Lite addresses, made on the routed
-database of each grade (``build/eco/eyre_ddce/`` for 1,100 MHz, ``build/eco/eyre_ddce_1250/`` for 1,250
-MHz). Its sign-off and own checks are run 035, and run 036 rebuilt both from a clean checkout. Most figures further below were measured on release 1.0 or
-1.2 (runs 018 to 028), whose floorplan, pins, grid and flow are the same, and each names its run. What
-releases 1.6 to 1.3 change for the SoC is listed first. Where no run record holds a figure, we name the
-make target that printed it.
+The design is release 1.8: release 1.7, in which the source holds release 1.6's SLVERR function and both
+grades are built from it in full, with release 1.5's outline, pin file and spare lattice, and the compact
+derivative ``eyre_ddce_compact``, the 1,100 MHz grade in a smaller outline of its own. Release 1.7's sign-off
+and own checks are run 037, the compact derivative's run 038, and run 039 rebuilt all three from a clean
+checkout. Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose
+floorplan, pins, grid and flow the grades keep, and each names its run. What releases 1.8 to 1.3 change for
+the SoC is listed first. Where no run record holds a figure, we name the make target that printed it.
+
+Release 1.8: the compact derivative
+-----------------------------------
+
+``eyre_ddce_compact`` has the 1,100 MHz grade's RTL, function, ports, clocks, port budgets, rules and pin
+order, and takes 8,023 um2 less area per copy, 16,046 um2 for the SoC's two. It is not a drop-in for the
+grades: its outline, pin positions and abstract are its own. Its views are written by ``make OUTLINE=compact
+handoff`` into ``build/handoff_compact/`` from its routed database ``build/eyre_ddce_compact/``.
+
+- Outline 288.576 by 181.44 um (52,359 um2), origin at the lower left corner, long edge south. The four
+  symbol buffers stand at the west and east edges as in the grades, but the east column stands on the east
+  edge itself, with no band beside it.
+- South pins stay on M3 under their bank pair, in the grades' order, at positions of their own.
+- East pins are on M6, not M4, over the east buffer column, in the grades' order along the edge: the noise
+  stream, decoded bits and ``rst_core_n`` below the middle, ``clk_core`` at 90.704 um, scan, AXI4-Lite,
+  ``clk_cfg`` (179.344 um) and ``rst_cfg_n`` above. Each keeps clear of the block's M6 supply straps, and a
+  clock pin keeps one free M6 track on each side. The SoC's wires must reach the pins on M6 at the edge.
+- Supply pins on M9 and the obstructions on M8 and M9 follow the smaller outline. Every fourth M7 track of
+  the block's own grid is free, 1,128 of 4,509 tracks, with the first at x = 0.016 um as in the grades.
+- In MY and R180 the block's grid takes other offsets than the grades' (the last M7 track lies 0.048 um
+  inside the east edge):
+
+  ===========  ==================  ================  ================  ================
+  orientation  reserved M7 tracks  M7 grid           south pins (M3)   east pins (M6)
+  ===========  ==================  ================  ================  ================
+  R0           0.016 + 0.256 m     0.016 + 0.064 k   0.009 + 0.036 k   0.016 + 0.064 k
+  MX           0.016 + 0.256 m     0.016 + 0.064 k   0.009 + 0.036 k   0.048 + 0.064 k
+  MY           0.048 + 0.256 m     0.048 + 0.064 k   0.027 + 0.036 k   0.016 + 0.064 k
+  R180         0.048 + 0.256 m     0.048 + 0.064 k   0.027 + 0.036 k   0.048 + 0.064 k
+  ===========  ==================  ================  ================  ================
+
+- Timing, power and test are the 1,100 MHz grade's: the same constraints and port budgets, 54 scan chains of
+  at most 292 flops (the chain list of its own build), and the same reset and scan behaviour. The views
+  are checked against its flat timing like the grades' (within 1.0 ps in both modes).
+
+==========================================  ======================  ======================
+figure (run 038)                            grade, 1,100 MHz        compact
+==========================================  ======================  ======================
+die area                                    60,382 um2              52,359 um2
+setup slack at SS / FF, ps                  +84.7 / +214.7          +94.5 / +210.5
+hold slack at SS / FF, ps                   +26.4 / +9.5            +24.4 / +10.3
+power on the workload, TT                   61.57 mW                61.30 mW
+static IR drop, worse rail                  0.27%                   0.46%
+``clk_core`` skew at SS / insertion, late   33.0 / 323.8 ps         44.9 / 322.2 ps
+cells placed (spares)                       63,246 (1,449)          62,382 (1,281)
+==========================================  ======================  ======================
+
+Release 1.7
+-----------
+
+Release 1.7 builds release 1.6's function (SLVERR for unmapped and unaligned AXI4-Lite addresses) from the
+source at both grades, in full, with new base masks. The function, ports, pin shapes, pin order, outline,
+supply pins and reserved M7 tracks are release 1.6's, and the abstract equals release 1.2's (``make
+abstract-compare``), so either grade drops into release 1.6's place. For the SoC:
+
+- Every mask is new. The base layers are no longer release 1.5's, so a later metal-only ECO on release 1.7
+  starts from release 1.7's base (its digests are ``eco/base_eyre_ddce.digest`` and
+  ``eco/base_eyre_ddce_1250.digest``).
+- The netlist, both SPEF files, the timing views of both modes, the scan chain list and the spare list must
+  be taken again from ``build/handoff/`` or ``build/handoff_1250/`` (``make handoff``), and the GDS from
+  ``build/eyre_ddce/6_final.gds`` or ``build/eyre_ddce_1250/6_final.gds``.
+- The 54 chains keep their number and longest length (292). Chain 0, the ``clk_cfg`` chain, has 178 flops
+  with the two response flops among them, and its order is new.
+- All 69 spare modules are complete again, with every register within 22.76 um (22.49 um at 1,250 MHz).
+
+==========================================  ======================  ======================
+figure (run 037)                            1,100 MHz               1,250 MHz
+==========================================  ======================  ======================
+setup slack at SS / FF, ps                  +84.7 / +214.7          +44.5 / +171.4
+hold slack at SS / FF, ps                   +26.4 / +9.5            +23.3 / +9.5
+``clk_cfg`` setup, worst at SS, ps          +189.6                  +144.0
+power on the workload, TT                   61.57 mW                69.56 mW
+static IR drop, worse rail                  0.27%                   0.35%
+cells placed, hold buffers                  63,246, 1,450           63,904, 1,841
+==========================================  ======================  ======================
+
 
 Release 1.6
 -----------
