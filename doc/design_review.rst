@@ -367,7 +367,7 @@ No serious fault was found. The minor ones:
    * - A3
      - The interface has the response codes read 0 from the cycle a configuration reset arrives, but ``make reset-assertion`` times ``rst_cfg_n`` only to the ready and valid outputs, and sign-off's timer stops at the synchronizer's set pins, so nothing times the path through the new response gate. On the trial databases with the reset constraints, ``axi_bresp[1]`` falls at 522.0 ps of 1,088 ps (1,100 MHz) and 365.6 ps of 957 ps (1,250 MHz), 28.9 and 33.0 ps after ``axi_bvalid``, so it holds today.
      - minor
-     - Made in the check: with ``RESET_ASSERTION_RESPONSES=1``, which the ECO's own checks set, ``axi_bresp[1]`` and ``axi_rresp[1]`` join the ``rst_cfg_n`` outputs. Bit 0 is tied and has no path.
+     - Made in the check: with ``RESET_ASSERTION_RESPONSES=1``, which the ECO's own checks set, ``axi_bresp[1]`` and ``axi_rresp[1]`` join the ``rst_cfg_n`` outputs. Bit 0 is tied and has no path. From release 1.7, where the source drives both bits, the check always includes them.
      - ``make reset-assertion`` on the ECO database of each grade
    * - A4
      - The interface gave the cycle of the first AXI access after a configuration reset twice, and its response table listed ERROR among the registers that are written, although a write clears the bits written as 1.
