@@ -105,7 +105,7 @@ spare modules, worst register reach      69, 22.76 um            61, 21.87 um   
 reset assertion to ``dec_ready`` at SS   +121.4 ps               +114.2 ps
 =======================================  ======================  ======================  =============================================
 
-Idle power is in the clean run (runs/039).
+Over the workload's idle tail the compact derivative takes 44.43 mW and the grade 44.58 mW (runs/039).
 
 A trial at 65%
 --------------

@@ -63,3 +63,6 @@ release-1.6-clean-1250,bb1006c,6,54,make signoff with the release bars from a cl
 release-1.7-1100,b19d25b,6,54,whole sign-off with --record (PASS; row end feeds; excess hold buffers taken out),84.75,0.00,9.46,0,0,33435,63246,037-release-1.7.rst
 release-1.7-1250,b19d25b,6,54,whole sign-off with --record (PASS; row end feeds; excess hold buffers taken out),44.54,0.00,9.45,0,0,33508,63904,037-release-1.7.rst
 compact-1100,b19d25b,6,54,whole sign-off with --record of eyre_ddce_compact (PASS; die 52359 um2),94.45,0.00,10.29,0,0,33363,62382,038-compact-derivative.rst
+release-1.8-clean-1100,7681502,6,54,make signoff with the release bars from a clean checkout (PASS),84.75,0.00,9.46,0,0,33435,63246,039-release-1.8-clean-checkout.rst
+release-1.8-clean-1250,7681502,6,54,make signoff with the release bars from a clean checkout (PASS),44.54,0.00,9.45,0,0,33508,63904,039-release-1.8-clean-checkout.rst
+release-1.8-clean-compact,7681502,6,54,make signoff with the release bars from a clean checkout (PASS; second pass after the disk ran full),94.45,0.00,10.29,0,0,33363,62382,039-release-1.8-clean-checkout.rst

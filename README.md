@@ -1,56 +1,51 @@
 # Eyre-DDCE
 
-Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7, with six update lanes, about 64,000 cells and twelve SRAM macros, in two speed grades: `clk_core` at 1.1 GHz with `clk_cfg` at up to 550 MHz, and `clk_core` at 1.25 GHz with `clk_cfg` at up to 625 MHz. The current commit is release 1.6: release 1.5 (release 1.2's RTL built in both grades by one flow, with spare-cell modules in the base) with a metal-only ECO on each grade's routed database, made from 22 spare cells, by which an AXI4-Lite access to an address that selects no register answers SLVERR. The base layers, outline, pins and abstract are release 1.5's, so either grade drops into the same place, and both grades are signed off.
+Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7, with six update lanes, about 63,000 cells and twelve SRAM macros, in two speed grades (`clk_core` at 1.1 GHz with `clk_cfg` at up to 550 MHz, and `clk_core` at 1.25 GHz with `clk_cfg` at up to 625 MHz) and as a compact derivative of the 1.1 GHz grade. The current commit is release 1.8: release 1.7, whose source holds release 1.6's SLVERR function and whose grades are built from it in full in release 1.5's outline, and the compact derivative `eyre_ddce_compact`, which takes 8,023 um2 less area per copy. All three are signed off.
 
-![layout](runs/layout.png)
+![layout](runs/layout.png) ![compact](runs/layout_compact.png)
 
-The layout of the 1,100 MHz grade of release 1.6 (`make eco-picture`, `flow/picture.tcl`; the 1,250 MHz grade differs only in its cells): SRAM macros in pale green, signal pins as green and lime marks on the south and east edges, port cells in yellow, other standard cells in magenta, the 69 spare-cell modules as red marks, the two modules whose spares the ECO uses ringed in green at the north-east corner, and the clock trunk above the leaf level in cyan. Signal wires and the supply grid are left out.
+The layouts of the 1,100 MHz grade (left) and the compact derivative (right) at one scale (`make layout-picture`, `make OUTLINE=compact layout-picture`, `flow/picture.tcl`): SRAM macros in pale green, signal pins as green and lime marks on the south and east edges (the compact derivative's east pins on M6 in cyan), port cells in yellow, other standard cells in magenta, spare-cell modules as red marks, and the clock trunk above the leaf level in cyan. Signal wires and the supply grid are left out.
 
 ## Targets and results
 
-Release 1.6 is commit bb1006c (later commits add records and documents only): release 1.5 with a metal-only ECO on the routed database of each grade that answers SLVERR to unmapped and unaligned AXI4-Lite addresses. The ECO uses 22 spare cells of two modules, adds, removes, moves and resizes no cell, reroutes 51 and 54 nets, and changes eight masks (V1, M2, V2, M3, V3, M4, V4, M5). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it with an empty HOME rebuilt release 1.5's base of both grades, found both equal to release 1.5's digests, applied the ECO and gave **SIGNOFF PASS** for each grade's ECO configuration, 31 items passed at each, with sign-off's frozen check against release 1.5's routed database, every own check passing on both ECO databases and the hand-off views of each checked against its flat timing, 34 of 34 steps in 77 minutes (runs/036-release-1.6-clean-checkout.rst). The same figures came from `signoff run --record` on each ECO database (runs/035-release-1.6-eco.rst). CI passed 17 of 17 in 14.6 minutes on a clean clone. `tb/pending` is empty. Release 1.5's column is run 033. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Releases 1.7 and 1.8 are commit 7681502 (later commits add records and documents only). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it with an empty HOME built all three configurations from synthesis to GDS, found each base equal to its committed digest, and gave **SIGNOFF PASS** for `eyre_ddce`, `eyre_ddce_1250` and `eyre_ddce_compact`, with every own check passing on each routed database and every planted fault refused, 86 steps (runs/039-release-1.8-clean-checkout.rst). The first pass ran out of disk space at the compact derivative's final database, so its 25 failed steps (the compact derivative's from its GDS on, the planted macro fault and the compact derivative's power table) were run again in the same clean checkout with `CONFIGS=compact`, 30 of 30 passed. The whole sign-off with `--record` gave the same figures (runs/037, runs/038). CI passed 20 of 20 steps in 22 minutes (1,318 s, beside the clean sign-off run) on a clean clone. `tb/pending` is empty. Release 1.6's column is run 035. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
-| target | specification | 1,100 MHz (run 035) | 1,250 MHz (run 035) | release 1.5, 1,100 / 1,250 MHz (run 033) | source |
-| --- | --- | --- | --- | --- | --- |
-| `clk_core` period | 909 ps, or 800 ps in the 1,250 MHz grade | 909 ps | 800 ps | 909 / 800 ps | constraints |
-| `clk_cfg` period, asynchronous to `clk_core` | 1,818 ps, or 1,600 ps in the 1,250 MHz grade | 1,818 ps, met | 1,600 ps, met | same | sign-off slack, crossings |
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more | +66.1 ps (SS), +211.3 ps (FF) | +32.8 ps (SS), +159.8 ps (FF) | +66.1 / +32.8 ps (SS) | sign-off slack |
-| hold at SS and FF | slack 0 or more | +27.9 ps (SS), +10.3 ps (FF) | +26.3 ps (SS), +9.5 ps (FF) | +10.3 / +9.5 ps (FF) | sign-off slack |
-| `clk_cfg` paths, worst setup at SS and hold at FF | slack 0 or more | +182.3 ps, +10.9 ps | +134.4 ps, +10.7 ps | +184.8 / +142.2 ps, +11.4 / +10.6 ps | `make path-classes PATH_CLASSES_CLOCK=clk_cfg` |
-| port budgets | 1,100 MHz figures; core ones scaled by 800/909 and AXI4-Lite ones by 1600/1818 at 1,250 MHz | met | met (AXI4-Lite 643 ps) | met | sign-off slack, `make handoff` |
-| clk_core skew | 80 ps | 40.4 ps (SS), 23.4 ps (FF) | 40.8 ps (SS), 23.4 ps (FF) | same | `make clock-report` |
-| clk_core insertion delay | 350 ps | 296.1 ps mean, 322.2 ps latest (SS) | 316.9 ps mean, 335.7 ps latest (SS) | same | same |
-| port registers off their mean | 5% of the period or 30 ps | 25.2 ps | 18.5 ps (limit 40 ps) | same | sign-off clocks |
-| SRAM clock lead over the registers' mean, slew at the macro pin | aimed at 70 ps (plan), slew 227 ps (macro view) | 50 to 76 ps | 54 to 76 ps | same | `make clock-report` |
-| scan shift at 100 MHz, chains of at most 300 flops | 300 | 54 chains, longest 292, every chain flushed; chain 0 (`clk_cfg`) 178 flops with the two ECO flops; 136 spare scan flops off the chains | same | 54 chains, longest 292, chain 0 176 flops | `make shift-sim-final`, `make check-floorplan-final` |
-| SLVT share of cells | 35% | 0.1% | 2.2% | same | `make slvt-final` |
-| static IR drop per rail | 2.5% | 0.72% (5.01 mV) | 0.80% (5.59 mV) | same | sign-off ir |
-| power on the workload, TT | 65 mW, 75 mW at 1,250 MHz (own goals) | 61.15 mW (46.7 mW in the macros, 36.0 of it assumed) | 69.62 mW (53.0 mW in the macros, 41.0 of it assumed) | 61.15 / 69.61 mW | sign-off power, goals |
-| power over the workload's idle tail, TT | not specified | not run on the ECO database | not run on the ECO database | 44.3 / 50.3 mW (run 034) | `make power-idle` |
-| leakage, TT | not specified | 1.65 mW | 1.66 mW | same | sign-off power |
-| field latency | 800 cycles | 613 cycles | 613 cycles | 613 cycles | bench workload |
-| estimate read latency outside an update | 5 cycles | 4 cycles | 4 cycles | 4 cycles | bench workload |
-| pass issue cycles, lanes | 598, lanes x cycles 3,593 | 598 at 6 lanes, 3,588 | same | same | bench workload |
-| macro area | 22,400 to 22,415 um2 | 22,408 um2 | 22,408 um2 | 22,408 um2 | sign-off goals |
-| die area (outline fixed at RTL freeze) | 60,350 to 60,400 um2 | 60,382 um2, 310.608 x 194.4 um (1.60:1) | same | same | sign-off goals |
-| starting utilization | 52% | 52.0% before the spares, which add 210 um2 | same | same | floorplan stage |
-| manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings, non-leaf clock wire under double spacing | 0, 0, 0, 0 | 0, 0 um, 0, 0 um | 0, 0 um, 0, 0 um | same | `make check-rules-final` |
-| pins and abstract against release 1.2 | unchanged | outline, pins and supply obstructions equal, 1,214 of 1,214 reserved tracks free | same | same | `make abstract-compare`, `make handoff` |
-| timing views against the routed design | not specified | every interface group within 1.4 ps, both modes | within 1.3 ps | within 1.4 / 1.3 ps | `make handoff` |
-| reset assertion to the ready outputs, and from release 1.6 to the response bits | in the cycle the reset arrives | 121.8 ps to spare at SS (`dec_ready`), 566.0 ps (`axi_bresp[1]`) | 172.6 ps (`dec_ready`), 591.4 ps (`axi_bresp[1]`) | 121.8 / 172.6 ps (`dec_ready`) | `make reset-assertion` |
-| metal-only ECO against release 1.5 | no cell added, removed, moved or resized; nets rerouted at most 54 (own bound) | 0, 0, 0, 0; 51 nets; masks V1, M2, V2, M3, V3, M4, V4, M5 | 0, 0, 0, 0; 54 nets; same masks | none | sign-off frozen and goals, `make eco-masks` |
-| spare modules | every register within 25 um of a complete one in the base | 67 of 69 complete, 22 spare cells used, the farthest register 27.95 um from a complete one | 67 of 69, 22 used, 28.13 um | 69 complete, worst register 22.65 / 22.49 um | `make spare-check` |
-| cells as placed | about 50,000 (estimate) | 63,773 with the spares, 62,324 without (55,807 synthesized from the patched RTL), 2,009 hold buffers | 64,283, 62,834 (56,416), 2,123 hold buffers | 63,773 / 64,283 (56,054 / 56,254) | sign-off size, `make scan-report` |
-| routed signal wire | not specified | 559,359 um | 564,362 um | 559,135 / 564,123 um | sign-off routing |
-| bench, coverage, mutants | pass | 16 of 16 items on the patched bench, 100% lines, 99.7% branches, mutants 100% and 18 of 20 control (run 036) | same | 100% and 18 of 20 | sign-off bench, coverage, mutants |
-| DRC, LVS, routing | clean | clean | clean | clean | sign-off drc, lvs, routing |
+| target | specification | 1,100 MHz | 1,250 MHz | compact (1,100 MHz) | release 1.6, 1,100 / 1,250 MHz | source |
+| --- | --- | --- | --- | --- | --- | --- |
+| `clk_core` period | 909 ps, or 800 ps in the 1,250 MHz grade | 909 ps | 800 ps | 909 ps | 909 / 800 ps | constraints |
+| `clk_cfg` period, asynchronous to `clk_core` | 1,818 ps, or 1,600 ps in the 1,250 MHz grade | 1,818 ps, met | 1,600 ps, met | 1,818 ps, met | same | sign-off slack, crossings |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more | +84.7 ps (SS), +214.7 ps (FF) | +44.5 ps (SS), +171.4 ps (FF) | +94.5 ps (SS), +210.5 ps (FF) | +66.1 / +32.8 ps (SS) | sign-off slack |
+| hold at SS and FF | slack 0 or more | +26.4 ps (SS), +9.5 ps (FF) | +23.3 ps (SS), +9.5 ps (FF) | +24.4 ps (SS), +10.3 ps (FF) | +10.3 / +9.5 ps (FF) | sign-off slack |
+| `clk_cfg` paths, worst setup at SS | slack 0 or more | +189.6 ps | +144.0 ps | +184.0 ps | +182.3 / +134.4 ps | `make path-classes PATH_CLASSES_CLOCK=clk_cfg` |
+| port budgets | 1,100 MHz figures; core ones scaled by 800/909 and AXI4-Lite ones by 1600/1818 at 1,250 MHz | met | met (AXI4-Lite 643 ps) | met | met | sign-off slack, `make handoff` |
+| clk_core skew | 80 ps | 33.0 ps (SS), 16.5 ps (FF) | 58.7 ps (SS), 32.3 ps (FF) | 44.9 ps (SS), 24.4 ps (FF) | 40.4 / 40.8 ps (SS) | `make clock-report` |
+| clk_core insertion delay | 350 ps | 308.8 ps mean, 323.8 ps latest (SS) | 286.4 ps mean, 319.2 ps latest (SS) | 300.7 ps mean, 322.2 ps latest (SS) | 322.2 / 335.7 ps latest | same |
+| SRAM clock lead over the registers' mean, slew at the macro pin | aimed at 70 ps (plan), slew 227 ps (macro view) | 55 to 77 ps | 53 to 79 ps | 57 to 89 ps | 50 to 76 / 54 to 76 ps | `make clock-report` |
+| scan shift at 100 MHz, chains of at most 300 flops | 300 | 54 chains, longest 292, every chain flushed | same | same | same | `make shift-sim-final`, `make check-floorplan-final` |
+| SLVT share of cells | 35% | 0.3% | 1.5% | 0.2% | 0.1% / 2.2% | `make slvt-final` |
+| static IR drop per rail | 2.5% | 0.27% (1.90 mV) | 0.35% (2.48 mV) | 0.46% (3.24 mV) | 0.72% / 0.80% | sign-off ir |
+| power on the workload, TT | 65 mW, 75 mW at 1,250 MHz (own goals) | 61.57 mW (46.7 mW in the macros, 36.0 of it assumed) | 69.56 mW (53.0 mW in the macros) | 61.30 mW | 61.15 / 69.62 mW | sign-off power, goals |
+| power over the workload's idle tail, TT | not specified | 44.58 mW (8.58 mW without the assumed SRAM power) | 50.27 mW (9.27 mW) | 44.43 mW (8.43 mW) | not run | `make power-idle` |
+| field latency | 800 cycles | 613 cycles | 613 cycles | 613 cycles | 613 cycles | bench workload |
+| estimate read latency outside an update | 5 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | bench workload |
+| pass issue cycles, lanes | 598, lanes x cycles 3,593 | 598 at 6 lanes, 3,588 | same | same | same | bench workload |
+| macro area | 22,400 to 22,415 um2 | 22,408 um2 | 22,408 um2 | 22,408 um2 | 22,408 um2 | sign-off goals |
+| die area | 60,350 to 60,400 um2 for the grades, at most 52,400 um2 for the compact derivative | 60,382 um2, 310.608 x 194.4 um (1.60:1) | same | 52,359 um2, 288.576 x 181.44 um (1.59:1) | 60,382 um2 | sign-off goals |
+| starting utilization | 52%, 60% for the compact derivative | 52.0% | 52.0% | 59.9% | 52.0% | floorplan stage |
+| manufacturability: reserved-track shapes, non-leaf clock wire below M6, paddings, non-leaf clock wire under double spacing | 0, 0, 0, 0 | 0, 0 um, 0, 0 um | 0, 0 um, 0, 0 um | 0, 0 um, 0, 0 um | same | `make check-rules-final` |
+| pins and abstract | grades unchanged against release 1.2; compact its own | outline, pins and supply obstructions equal, 1,214 of 1,214 reserved tracks free | same | its own abstract (the reference of later releases), 1,128 of 1,128 reserved tracks free | equal | `make abstract-compare`, `make handoff` |
+| timing views against the routed design | not specified | every interface group within 1.9 ps, both modes | within 2.5 ps | within 1.0 ps | within 1.4 / 1.3 ps | `make handoff` |
+| reset assertion to the ready outputs and the response bits | in the cycle the reset arrives | 121.4 ps to spare at SS (`dec_ready`) | 92.0 ps (`dec_ready`) | 114.2 ps (`dec_ready`) | 121.8 / 172.6 ps | `make reset-assertion` |
+| spare modules | every register within 25 um of a complete one | 69 complete, worst register 22.76 um | 69, 22.49 um | 61, 21.87 um | 67 of 69 after the ECO | `make spare-check` |
+| cells as placed | about 50,000 (estimate) | 63,246 with 1,449 spares (55,807 synthesized), 1,450 hold buffers | 63,904 (56,416), 1,841 hold buffers | 62,382 with 1,281 spares, 1,181 hold buffers | 63,773 / 64,283 | sign-off size, `make scan-report` |
+| routed signal wire | not specified | 563,811 um | 563,277 um | 542,679 um | 559,359 / 564,362 um | sign-off routing |
+| bench, coverage, mutants | pass | 16 of 16 items, 100% lines, 99.7% branches, mutants 100% and 18 of 20 control | same | same | same | sign-off bench, coverage, mutants |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off drc, lvs, routing |
 
 ## Releases
 
-Each release is rebuilt and signed off from a clean checkout of its own commit with `make signoff SIGNOFF_FLAGS=--release`, with the kit and tools of tools/README.rst. Sign-off's lock check compares `tb/` with a locked copy of the testbench, which is release 1.1's bench as the source now holds it, and `signoff/` with the locked limits, which now include the 1,250 MHz grade's. Releases 1.0 and 1.1 keep release 1.0's bench in `tb/` (release 1.1 patches it in `build/eco/src/`), releases 1.0 to 1.2 lack the 1,250 MHz limits file, and release 1.3 holds that file before its `clk_cfg` period and AXI4-Lite budgets changed, so at those commits `signoff lock` fails; we ran only `signoff lock` there, not the whole `make signoff` again. Release 1.6 keeps release 1.5's RTL, bench and flow, so `make gds` at its commit still builds release 1.5's base of either grade, and `signoff lock` passes. Its RTL and bench change is `eco/slverr.patch`, which make applies to a copy in `build/eco/src/`; the ECO configurations (`signoff/eyre_ddce_eco.toml`, `signoff/eyre_ddce_1250_eco.toml`) run that patched bench, which reverses the locked bench's expectation of OKAY at unmapped addresses (runs/035).
+Each release is rebuilt and signed off from a clean checkout of its own commit with `make signoff SIGNOFF_FLAGS=--release`, with the kit and tools of tools/README.rst. Sign-off's lock check compares `tb/` with a locked copy of the testbench, which from release 1.7 is release 1.6's patched bench as the source now holds it, and `signoff/` with the locked limits, which now include the compact derivative's. Releases 1.0 and 1.1 keep release 1.0's bench in `tb/`, releases 1.0 to 1.2 lack the 1,250 MHz limits file, release 1.3 holds that file before its `clk_cfg` period and AXI4-Lite budgets changed, and releases 1.0 to 1.6 lack the compact derivative's limits file and hold an older bench, so at those commits `signoff lock` fails; we did not run the whole `make signoff` again there. Release 1.6 keeps release 1.5's RTL, bench and flow, and its RTL and bench change is `eco/slverr.patch`, which its make applies to a copy; `git checkout bb1006c && make signoff` still builds release 1.5's base and applies that ECO.
 
-| release | commit | what it is | rebuilt and signed off by |
-| --- | --- | --- | --- |
 | 1.0 | cdf77fe (design of f48fb99) | the first design, built by `make gds` | `git checkout cdf77fe && make signoff SIGNOFF_FLAGS=--release` (runs/022) |
 | 1.1 | 197f044 | the decoder's check verdict, made as an ECO on release 1.0's routed database (`make eco`, views by `make eco-handoff` in `build/eco/handoff/`) | `git checkout 197f044 && make signoff SIGNOFF_FLAGS=--release`, which builds release 1.0 and then the ECO (runs/024) |
 | 1.2 | d51c713 (design of 569aca7) | release 1.1's function with gated SRAM clocks, a full implementation and a drop-in for release 1.1 | `git checkout d51c713 && make signoff SIGNOFF_FLAGS=--release` (runs/028) |
@@ -58,28 +53,35 @@ Each release is rebuilt and signed off from a clean checkout of its own commit w
 | 1.4 | 559aa12 | release 1.3 with `clk_cfg` at 1,600 ps and AXI4-Lite budgets of 643 ps in the 1,250 MHz grade, and the reset assertion repaired behind the clock tree; both grades signed off, each a drop-in for release 1.2 | `git checkout 559aa12 && make signoff SIGNOFF_FLAGS=--release` (runs/032) |
 | 1.5 | f90e14d | release 1.4 with 69 spare-cell modules in the base of both grades; both grades signed off, each a drop-in for release 1.2 | `git checkout f90e14d && make signoff SIGNOFF_FLAGS=--release` (runs/034) |
 | 1.6 | bb1006c | SLVERR for unmapped and unaligned AXI4-Lite addresses, made as a metal-only ECO with release 1.5's spares on the routed database of each grade (`make eco`, views by `make eco-checks` in `build/eco/GRADE/handoff/`); base masks of release 1.5, each grade a drop-in for release 1.2 | `git checkout bb1006c && make signoff SIGNOFF_FLAGS=--release`, which builds release 1.5's base of both grades, checks their digests, applies the ECO and judges it (runs/036) |
+| 1.7 | 7681502 | release 1.6's function in the source, both grades built from it in full with release 1.5's outline, pin file and spare lattice, row end feeds in the grid and excess hold buffers taken out on extracted wires; each grade a drop-in for release 1.6 | `git checkout 7681502 && make signoff SIGNOFF_FLAGS=--release` (runs/039) |
+| 1.8 | 7681502 | release 1.7 with the compact derivative `eyre_ddce_compact` (`OUTLINE=compact`), 288.576 x 181.44 um, its own pins and abstract | the same command, which builds and judges all three (runs/039) |
 
-At release 1.6, `make eco-checks` writes the views of the 1,100 MHz grade into `build/eco/eyre_ddce/handoff/` and `make SPEED_GRADE=1250 eco-checks` those of the 1,250 MHz grade into `build/eco/eyre_ddce_1250/handoff/`, each from its ECO database. `make handoff` still writes release 1.5's views of the base into `build/handoff/` and `build/handoff_1250/`.
+Releases 1.7 and 1.8 are one commit: the grades and the compact derivative build from the same source and flow, and `make signoff` judges all three.
 
 | view | files |
 | --- | --- |
-| layout | `build/eco/eyre_ddce/7_eco.gds` or `build/eco/eyre_ddce_1250/7_eco.gds` (`make eco`), abstract `eyre_ddce.lef` |
+| layout | `build/eyre_ddce/6_final.gds`, `build/eyre_ddce_1250/6_final.gds` or `build/eyre_ddce_compact/6_final.gds` (`make gds`), abstract `eyre_ddce.lef` |
 | netlist and parasitics | `eyre_ddce.v`, `eyre_ddce.slow.spef`, `eyre_ddce.fast.spef` |
 | timing | `eyre_ddce.MODE.CORNER.lib` for the `func` and `shift` modes at the slow, typical and fast corners |
 | constraints | `func.sdc`, `shift.sdc`, with the grade written in |
 | pins, scan, rules | `eyre_ddce.pins`, `eyre_ddce.scan_chains.txt`, `eyre_ddce.manufacturability.txt`, `eyre_ddce.tracks.txt` |
-| spares | `eyre_ddce.spares.txt`: every spare cell with its module, place, orientation and the net of each pin, the 22 that release 1.6 uses marked, and the nearest clock leaves of each module |
-| masks | `build/eco/GRADE/7_eco.masks.txt` (`make eco-masks`): the layers whose shapes the ECO changes against release 1.5's GDS |
+| spares | `eyre_ddce.spares.txt`: every spare cell with its module, place, orientation and the net of each pin, and the nearest clock leaves of each module |
 | view check | `check/MODE.CORNER.txt`: every interface group through the slow and fast views against the routed design |
 
-The integration notes (doc/integration.rst) say how to place, supply, time and test the block with them.
+`make handoff` writes them into `build/handoff/`, `make SPEED_GRADE=1250 handoff` into `build/handoff_1250/` and `make OUTLINE=compact handoff` into `build/handoff_compact/`. The integration notes (doc/integration.rst) say how to place, supply, time and test the block with them.
 
 ## Status
 
-The RTL was frozen at commit e75b9cc. It changed since at commit 0cbbd78, to remove WEIGHT_6, which no sequence of fields could reach (review F1), at commit f48fb99, where a class count of 3, which never occurs, reads WEIGHT_4 instead of beyond the table of weights (runs/017), at commit 70ebf1c, where release 1.1's check verdict was folded in from its ECO patch, and at commit fa4dbe7, where each SRAM wrapper gained its clock gate. Release 1.6's change (SLVERR) stands as `eco/slverr.patch` on a copy, and `rtl/` is release 1.5's.
+The RTL was frozen at commit e75b9cc. It changed since at commit 0cbbd78, to remove WEIGHT_6, which no sequence of fields could reach (review F1), at commit f48fb99, where a class count of 3, which never occurs, reads WEIGHT_4 instead of beyond the table of weights (runs/017), at commit 70ebf1c, where release 1.1's check verdict was folded in from its ECO patch, and at commit fa4dbe7, where each SRAM wrapper gained its clock gate. At commit 194b090 release 1.6's SLVERR, until then `eco/slverr.patch` on a copy, was folded into `rtl/axi_registers.sv` and the bench, as release 1.6's review decided.
 
 Closed:
 
+- release 1.8: the compact derivative `eyre_ddce_compact`, release 1.7's 1,100 MHz grade in 288.576 x 181.44 um (52,359 um2, 59.9% starting utilization, 8,023 um2 less per copy and 16,046 um2 per SoC), planned anew before its first placement (implementation notes, Compact derivative): the east buffer column on the east edge with the east pins on M6 over it, bank pairs 0.992 um apart, channels of 22.9 and 22.2 um with tapped rows; the plan's review found the `clk_cfg` pin one M6 track from `rst_cfg_n` and east pins inside the M6 straps' wide-wire spacing, both fixed in the pin script, and four minor figure errors (doc/design_review.rst, B1 to B6); global route with no overflow, signed off with every own check passing, its views checked against its flat timing, its abstract the reference of its later releases; one trial at 65% judged at global route, where the channels lose their rows (runs/038)
+- release 1.7: SLVERR in the source, both grades built from it in release 1.5's outline, pin file and spare lattice, each a drop-in for release 1.6 (abstract equal to release 1.2's, 1,214 reserved tracks free); release 1.6's ECO steps, patch and configurations retired from `make signoff` and `make ci`, with the base digest, mask list and used-spare check kept with their planted faults and release 1.7's digests written by their generator (runs/037)
+- the spares' cost (review R12): every row end beside a macro now has its own feed on M5, so IR drop fell from 0.72% to 0.27% and from 0.80% to 0.35%, and the routing ECO takes out the hold buffers that the extracted wires do not need, so setup at SS is +84.7 and +44.5 ps against +66.1 and +32.8 ps in release 1.6 and +75.1 and +44.5 ps in release 1.4 (runs/037)
+- release 1.6's `clk_cfg` setup loss of 7.8 ps at 1,250 MHz (the handshake tap): gone with the ECO, +144.0 ps against +142.2 ps in release 1.5
+- the idle power, which release 1.6 never ran, on all three databases (runs/039)
+- nets that the router leaves in violation are routed again (two same-net cut pairs at the compact derivative's M6 pins, tools/README.rst)
 - release 1.6: unmapped and unaligned AXI4-Lite accesses answer SLVERR, with `axi_bresp` and `axi_rresp` 0 while their valid is low, made as a metal-only ECO on both grades from 22 spare cells of modules 58 and 59, with tapped decoder terms found by query, the two response flops on the nearest `clk_cfg` leaf and in chain 0, and the changed nets routed with their wires kept (plan in the implementation notes, Release 1.6 metal-only ECO); sign-off's frozen check against release 1.5 with only the two flops excepted, 0 cells added, removed, moved or resized, 51 and 54 nets rerouted against a bound of 54; eight masks changed, every base layer, M1 and M6 to M9 unchanged (`make eco-masks` and its planted M8 box); the base's digest checked before the ECO (`make eco-digest` and its planted move); the spare check and list with the used spares; the design review of the change, whose three findings on the bench, the configurations and the reset check were fixed (doc/design_review.rst); a surviving mutant of the patched decode (`axi_awaddr[11]` of one word) answered by a sweep over every word's aliases (runs/035)
 - the CI equivalence record's 3,874 dropped instances are all tap cells (2,080 row-end caps and 1,794 well taps, no connections and no timing view); a run without them drops none and compares the same registers, so no functional or spare cell is left out (tools/README.rst, Spare cells)
 - release 1.5: 69 spare-cell modules of 21 LVT cells (two scan flops, a flop with asynchronous set and clear, a clock gate, two-input gates, AOI, OAI, XOR, XNOR, the AO22 select, inverters, buffers and ties) in the base of both grades, fixed and left alone by every repair, with every functional register within 25 um of a complete module (22.65 and 22.49 um at worst); `make spare-check` and its two planted faults run at both grades in `make signoff`, and `make handoff` writes the spare list; every sign-off check took the spares without an entry (runs/033)
@@ -94,16 +96,15 @@ Closed:
 
 Open (`tb/pending` is empty):
 
-- The clock stage moves each SRAM's clock gate once and accepts the lead it then gets. In release 1.4 the 1,250 MHz tree left the symbol buffers' leads at 34 to 68 ps after the tree against the 70 ps aimed at (57 to 74 ps at SS on the routed design), which costs hold buffers on the SRAM inputs and SLVT on the paths out of them (2,415 hold buffers and 2,082 SLVT cells then, 2,123 and 1,441 in release 1.5, with leads of 54 to 76 ps at SS). A trial that repeats the move until the lead is met ran on that grade only and was not adopted (runs/031).
-- Setup at SS fell again with the spares, from +75.1 to +66.1 ps at 1,100 MHz and from +44.5 to +32.8 ps at 1,250 MHz, and IR drop rose from 0.56% to 0.72% and from 0.62% to 0.80%. The fixed modules move placement and tree, the repairs then used fewer SLVT cells (59 and 1,441 against 470 and 2,082), and a large leaf clock buffer landed at a row end that the rails feed from one side (runs/033). Release 1.3 had +96.5 ps at 1,100 MHz, before the repair behind the tree closed the reset assertion (runs/031).
-- At 1,250 MHz the ECO taps the write handshake on the output of the `AND4x2` that makes `axi_awready`, which costs the combinational path from `axi_awvalid` to `axi_wready` 7.8 ps (+142.2 to +134.4 ps against its 643 ps budget), and 2.5 ps at 1,100 MHz where the tap is behind the `wready` buffer (runs/035). We left it.
-- After the ECO, the AXI4-Lite registers are up to 27.95 um (28.13 um at 1,250 MHz) from a complete spare module, beyond the 25 um that the base keeps, because modules 58 and 59 are used. The spare check reports that reach after an ECO and judges the 25 um only on a base.
-- Sign-off's frozen check counts each new pin's `VIA12` as a change on M1, so M1 is not among the frozen layers of the ECO configurations; the mask list shows M1 unchanged in the GDS.
-- The idle power run (`make power-idle`) was not repeated on the ECO databases, whose workload power is 2 to 3 uW above release 1.5's.
+- The clock stage moves each SRAM's clock gate once and accepts the lead it then gets (review R9). At 1,250 MHz the symbol buffers' leads are 52.9 to 60.9 ps at SS against the 70 ps aimed at (all twelve macros 52.9 to 78.9 ps), in release 1.7 as in releases 1.4 to 1.6 (54 to 76 ps), which costs hold buffers on the SRAM inputs (142 into macros at 1,250 MHz, 81 at 1,100 MHz). A trial that repeats the move until the lead is met ran on release 1.4's 1,250 MHz grade only and was not adopted (runs/031).
+- At 1,250 MHz the reset assertion to `dec_ready` keeps 92.0 ps of its 359 ps at SS, against 172.6 ps in releases 1.5 and 1.6, and `clk_core` skew at SS is 58.7 ps against 40.8 ps, both on the new placement and tree and within their bounds; we did not look for their cause further (runs/037).
+- The compact derivative's static IR drop is 0.46% against the grade's 0.27%, at a clock buffer in the first row above the bank row, and its global route's tightest spot is 101% at the north-east corner over the east buffer, where it routed clean (runs/038).
+- The hold repair at global route still overshoots on estimated wires; the routing ECO takes the excess out again on extracted ones, but telling the first repair the extracted clock arrivals was not tried.
+- CI took 22 minutes on a clean clone while the clean sign-off run shared the machine; it was not timed alone.
 - The reset assertion's paths into register data pins and clock gate enables are cut in the flow's repair, on the reasoning that the synchronized reset holds for two edges; the bench's reset runs stand for that, and no formal proof was run.
-- The block is larger than the planned 50,000 cells: about 56,000 after synthesis at the smallest accepted lane count, and 63,773 and 64,283 as placed, of which 15,615 are scan flops, 1,449 spares and 2,009 and 2,123 hold buffers. The specification keeps a planned size of about 67,000 with its reason (Eyre-DDCE specification, Sizes and margins).
-- Most hold buffers on input ports sit behind `fft_*` (321 to 390 in release 1.3, not counted again for release 1.4), about three for each bit. The inputs' minimum delay is 0 at the registers' mean clock arrival, and their capturing registers can be clocked later than that mean (runs/029, Hold buffers on the decoded-bit inputs). We have not moved those registers to earlier leaves.
-- Three mutants survive sign-off's sample on the RTL of `rtl/`, and two on the patched RTL (before the alias sweep, the decode mutant above survived too). The LTF pass's own zeroing of the class counts is redundant under the new-packet rule, so no test can reach it (Eyre-DDCE specification, Pass). Two control mutants hold a published bank's read enable high, which adds reads and power and changes no output, so the locked bench cannot see them; sign-off gives 18 of 20 control mutants. `make macro-activity` counts each macro's enabled cycles against the traffic and refuses that fault (`make macro-activity-fault`).
+- The block is larger than the planned 50,000 cells: about 56,000 after synthesis at the smallest accepted lane count, and 63,246, 63,904 and 62,382 as placed, of which 15,617 are scan flops, 1,449 spares (1,281 in the compact derivative) and 1,450, 1,841 and 1,181 hold buffers. The specification keeps a planned size of about 67,000 with its reason (Eyre-DDCE specification, Sizes and margins).
+- Most hold buffers on input ports sit behind `fft_*` (310, 260 and 271 in release 1.7's grades and the compact derivative), about three for each bit. The inputs' minimum delay is 0 at the registers' mean clock arrival, and their capturing registers can be clocked later than that mean (runs/029, Hold buffers on the decoded-bit inputs). We have not moved those registers to earlier leaves.
+- Two control mutants survive sign-off's sample on the RTL. The LTF pass's own zeroing of the class counts is redundant under the new-packet rule, so no test can reach it (Eyre-DDCE specification, Pass). Two control mutants hold a published bank's read enable high, which adds reads and power and changes no output, so the locked bench cannot see them; sign-off gives 18 of 20 control mutants. `make macro-activity` counts each macro's enabled cycles against the traffic and refuses that fault (`make macro-activity-fault`).
 - Paths through the SRAMs, their power and the IR drop rest on the macros' typical-only views, so those figures are estimates. The SRAMs have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - The IR drop assumes an ideal supply along every M9 strap of the block, so it is the drop inside the block only. The SoC's share of the 2.5% is left to the SoC.
 - Sign-off's routing check holds the nets of the trunk rule to the LEF's spacing only. The rule itself is measured by the manufacturability check's fourth figure.
@@ -115,20 +116,19 @@ Open (`tb/pending` is empty):
 
 ## Build and test
 
-The test command is `make ci`: the model's checks, the four-state reset simulation, the committed cases against the generator, the four-state reset simulation and the bench of release 1.6's patched copy, and for each speed grade sign-off's functional checks (lock, design, bench, coverage, mutants, and the planted faults), the flow through placement with its own checks, equivalence of the placed netlist to the RTL and sign-off's early constraint checks. Its last line counts the steps that passed and failed.
+The test command is `make ci`: the model's checks, the four-state reset simulation and the committed cases against the generator, then for each speed grade sign-off's functional checks (lock, design, bench, coverage, mutants, and the planted faults), the flow through placement with its own checks, equivalence of the placed netlist to the RTL and sign-off's early constraint checks, and the same flow steps for the compact derivative, which shares the 1,100 MHz grade's RTL, bench and constraints. Its last line counts the steps that passed and failed.
 
-`SPEED_GRADE=1250` selects the 1,250 MHz grade for the stage, hand-off, bench and check commands; the default is 1100. `make ci` and `make signoff` run both grades.
+`SPEED_GRADE=1250` selects the 1,250 MHz grade and `OUTLINE=compact` the compact derivative for the stage, hand-off, bench and check commands; the default is the 1,100 MHz grade. `make ci` and `make signoff` run all three.
 
 | command | what it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place` | synthesis and placement, each stage redone only when its inputs' content changes |
-| `make cts`, `route`, `final`, `gds` | clock tree, routing with its ECO, final database, GDS, in `build/eyre_ddce/` or `build/eyre_ddce_1250/` |
-| `make handoff` | the hand-off views in `build/handoff/` or `build/handoff_1250/`, and the check of each timing view against the routed design |
+| `make cts`, `route`, `final`, `gds` | clock tree, routing with its ECO, final database, GDS, in `build/eyre_ddce/`, `build/eyre_ddce_1250/` or `build/eyre_ddce_compact/` |
+| `make handoff` | the hand-off views in `build/handoff/`, `build/handoff_1250/` or `build/handoff_compact/`, and the check of each timing view against the routed design |
 | `make path-classes` | endpoints near failing on the routed design by class, at SS and FF |
-| `make spare-check` | the spare modules on the routed design: cells as placed, ties, open outputs, held clocks and the 25 um reach of every register |
-| `make eco` | release 1.6's metal-only ECO on the grade's routed base, once its digest is release 1.5's, to `build/eco/GRADE/7_eco.gds` |
-| `make eco-masks`, `eco-signoff`, `eco-checks` | the mask list against the base GDS, the whole sign-off of the ECO database, and the own checks and hand-off views on it |
-| `make signoff` | both grades from a clean build to GDS, the base digest, the ECO, its whole sign-off (with the release bars under `SIGNOFF_FLAGS=--release`), the own checks and the hand-off views on the ECO database |
+| `make spare-check` | the spare modules on the routed design: cells as placed, ties, open outputs, held clocks and the 25 um reach of every register (`SPARES_USED` names the spares that an ECO took) |
+| `make eco-digest`, `eco-digest-write`, `eco-masks ECO_GDS=...` | tools for a metal-only ECO: the routed base against its committed digest, the digest written from a released base, and the masks that an ECO's GDS changes against the base's |
+| `make signoff` | all three configurations from a clean build to GDS, each with its whole sign-off (with the release bars under `SIGNOFF_FLAGS=--release`), its digest, the own checks, the hand-off views and the planted faults |
 | `make bench` | the twelve testbench runs in Verilator at the grade's period |
 
 The project needs the installed `signoff` command (the sign-off), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` is the only output folder.
@@ -142,10 +142,10 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench and SRAM models |
 | `constraints/` | SDC for the `func` and `shift` modes of both grades and the flow's reset assertion bounds |
-| `flow/` | floorplan, pin file, power grid, rules, scan, spare cells, placement, clock tree, routing and final stages, and the metal-only ECO |
+| `flow/` | floorplan of both outlines, pin file, power grid, rules, scan, spare cells, placement, clock tree, routing and final stages |
 | `scripts/` | own checks and measurements: floorplan and scan targets, manufacturability, SLVT share, clocks, reset assertion, path classes, shift simulation, scan report, timing views, abstract summary, macro activity, power by cause, spare check and spare list, base digest, mask list |
-| `signoff/` | sign-off configuration of each grade and of its ECO, locked limits, the idle power runs |
-| `eco/` | release 1.6's RTL and bench patch, and the digests of release 1.5's base |
-| `designs/` | design description of the 1,250 MHz grade (`design.json` is the 1,100 MHz one) |
+| `signoff/` | sign-off configuration of each grade and of the compact derivative, locked limits, the idle power runs |
+| `eco/` | the digests of release 1.7's bases and of the compact derivative's, for a next metal-only ECO |
+| `designs/` | design description of the 1,250 MHz grade (`design.json` is the 1,100 MHz one, which the compact derivative shares) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
