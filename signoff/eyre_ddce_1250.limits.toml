@@ -120,3 +120,13 @@ max = 22415
 figure = "die_area_um2"
 min = 60350
 max = 60400
+
+# clk_core skew and insertion delay of the requirements. Sign-off takes both over the registers of every clock,
+# mode and corner, the insertion delay as each clock's mean arrival.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350

@@ -116,3 +116,13 @@ max = 22415
 [[goal]]
 figure = "die_area_um2"
 max = 52400
+
+# clk_core skew and insertion delay of the requirements. Sign-off takes both over the registers of every clock,
+# mode and corner, the insertion delay as each clock's mean arrival.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
