@@ -262,7 +262,7 @@ module capture_unit
       decided_field_start  <= accept_first;
       decided_close_second <= closing_second;
       flush_write          <= decided_flush;
-      held_pending         <= decided_close_second;
+      held_pending         <= decided_close_second & ~accept_first;
       held_dropped         <= held_drop_event;
       symbol_dropped       <= symbol_drop_event;
     end
@@ -276,7 +276,9 @@ module capture_unit
   end
 
   // Set the held flag only after the last word's write, and let a field
-  // restarted in the meantime cancel it.
+  // restarted in the meantime cancel it. A first symbol in the cycle that
+  // loads the pending flag cancels it too, since the close it carries is
+  // the dropped field's.
   always_ff @(posedge clk) begin
     if (rst) begin
       field_held <= 1'b0;

@@ -29,8 +29,8 @@ module config_crossing
   // it can raise its signal and reload its holding register:
   //
   // - Core reset: the request falls in reset. A late acknowledge for the
-  //   old request can be raised up to about eight core cycles later and is
-  //   seen three cycles after that. The core waits for 16 consecutive
+  //   old request can be raised up to three configuration edges later and
+  //   is seen three core cycles after that. The core waits for 16 consecutive
   //   cycles of acknowledge low before it requests, so a late acknowledge
   //   restarts the wait and is never taken as an answer. The configuration
   //   side reads the status holding register during that time, which the
@@ -45,8 +45,9 @@ module config_crossing
   //   reset is answered as a new round, which is harmless because both
   //   holding registers were loaded before it rose.
   //
-  // The guard lengths rest on the clock ratio of the specification
-  // (clk_cfg at half the rate of clk_core).
+  // The guard lengths hold for clk_cfg from half down to a sixth of the
+  // rate of clk_core. With a slower clk_cfg a late acknowledge can outlast
+  // the core's wait and answer its new request.
 
   // CORE SIDE
   localparam int CORE_GUARD = 16;

@@ -113,11 +113,12 @@ module reference_regenerator
 
   // Once a first symbol has started, the open field belongs to the
   // capture's previous field. It is still parsed and counted but no longer
-  // stored. A header parsed in the cycle that capture starts a field counts
-  // as open before that start, so it opens without a kind check and is not
-  // stored. Headers are parsed only outside a pass, where every first-symbol
-  // beat starts a field.
-  assign kept_now = kept & ~field_start;
+  // stored. A word parsed in the cycle of a first symbol belongs to the old
+  // field, so a header then opens without a kind check and a last word
+  // neither stores its field nor counts a failed check for the packet rule.
+  // Words are parsed only outside a pass, where every first-symbol beat
+  // starts a field.
+  assign kept_now = kept & ~first_symbol;
 
   assign header        = parse_word & word_first;
   assign malformed     = (word_data[31:6] != '0) | ~word_data[1] | ((word_data[1:0] == FIELD_LSIG) & (word_data[5:2] != '0));
@@ -273,9 +274,7 @@ module reference_regenerator
     .symbol_mask (interleaved_mask)
   );
 
-  // A word still in the encoder when a first symbol starts belongs to the
-  // previous field and writes nothing.
-  assign table_write = encoded_valid & ~field_start;
+  assign table_write = encoded_valid;
   assign clear_bits  = field_start | accept_header;
 
   clock_gate u_table_gate (
