@@ -277,7 +277,7 @@ The change after release 1.0, in which bit 31 of a field's last data word carrie
    * - E5
      - A verdict word offered in the cycle of a core reset is offered again after it and discarded with DEC_FRAMING, which the interface did not say, and an event taken up to a crossing round before the reset can be lost, not only one taken in the cycle before.
      - minor
-     - The interface gives the DEC_FRAMING and a window of 48 clk_core cycles in which DEC_CHECK may or may not be set.
+     - The interface gives the DEC_FRAMING and a window of 24 clk_cfg cycles in which DEC_CHECK may or may not be set.
      - ``reset_core``
    * - E6
      - A failed SIG field and then a good one for the same symbols give two ``dec_last`` handshakes, and LATENCY could count from either.

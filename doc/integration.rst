@@ -185,8 +185,9 @@ release 1.2: ports, pin shapes, pin order, outline, symmetry, supply pins and th
 unchanged (``make abstract-compare``), and the reserved M7 tracks stay free (1,214 of 1,214 in both). The
 function and the bench are the same. For the SoC:
 
-- At 1,250 MHz, drive ``clk_cfg`` at 1,600 ps or slower and meet 643 ps on the AXI4-Lite ports. The other
-  points of Release 1.3 stand for that grade, with ``clk_cfg`` no longer at 1,818 ps.
+- Drive ``clk_cfg`` at 1,818 to 5,454 ps at 1,100 MHz and at 1,600 to 4,800 ps at 1,250 MHz, and meet
+  643 ps on the AXI4-Lite ports at 1,250 MHz. The other points of Release 1.3 stand for that grade, with
+  ``clk_cfg`` no longer at 1,818 ps.
 - The hand-off SDCs of each grade carry its ``clk_cfg`` period and AXI4-Lite budgets. The Liberty views of
   the 1,250 MHz grade are written at 1,600 ps.
 - Both grades are new builds. The 1,100 MHz grade has release 1.2's placement and clock tree again, and

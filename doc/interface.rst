@@ -10,7 +10,7 @@ Ports
 port                              dir     width   clock      meaning
 ================================  ======  ======  =========  ==================================================================
 ``clk_core``                      in      1                  core clock, 909 ps or 800 ps by speed grade
-``clk_cfg``                       in      1                  register clock, 1,818 ps or 1,600 ps by speed grade, asynchronous to ``clk_core``
+``clk_cfg``                       in      1                  register clock, 1,818 ps or 1,600 ps by speed grade, never slower than six clk_core periods, asynchronous to ``clk_core``
 ``rst_core_n``                    in      1                  core reset, active low, asynchronous assertion
 ``rst_cfg_n``                     in      1                  register reset, active low, asynchronous assertion
 ``fft_valid``                     in      1       clk_core   beat present
@@ -69,7 +69,7 @@ Noise
   After each pass, 64 consecutive cycles with ``noise_valid`` high, sums in order chain 0 subchannel 0 to 15, then chain 1, 2 and 3.
 
 AXI4-Lite
-  One write and one read in flight. ``axi_awready`` and ``axi_wready`` rise together in the cycle that both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting. ``axi_arready`` is high while no read data is waiting. Read data are registered, one cycle after the address handshake.
+  One write and one read in flight. ``axi_awready`` and ``axi_wready`` rise together in the cycle that both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting. ``axi_arready`` is high while no read data is waiting. Read data and the write response are registered, one cycle after their handshake.
 
   Each access is answered by its address alone, whatever its data and ``axi_wstrb``. Only the seven addresses of the register table select a register. Word 3 (0x00C), every word from 0x020 to 0xFFC and every address whose bits 1:0 are not zero answer SLVERR, and such a read returns 0 and such a write changes nothing:
 
@@ -101,7 +101,7 @@ address  name          access  reset      fields
 0x01C    CONFIG        RO      LANES      [3:0] LANES, the number of update lanes
 =======  ============  ======  =========  ========================================================================
 
-Bits not listed read 0. ``axi_wstrb`` selects the bytes written, and since every writable field lies in bits 15:0, ``axi_wdata[31:16]`` and ``axi_wstrb[3:2]`` are ignored. STATUS and LATENCY are copies of core state taken by the crossing, and an error event reaches ERROR the same way: each shows core state at most 48 clk_core cycles old. ERROR bits are sticky in the register clock domain, and a write of 1 clears a bit at once. An event that arrives in the same cycle as the clear leaves the bit set.
+Bits not listed read 0. ``axi_wstrb`` selects the bytes written, and since every writable field lies in bits 15:0, ``axi_wdata[31:16]`` and ``axi_wstrb[3:2]`` are ignored. STATUS and LATENCY are copies of core state taken by the crossing, and an error event reaches ERROR the same way: each shows core state at most 24 clk_cfg cycles old. ERROR bits are sticky in the register clock domain, and a write of 1 clears a bit at once. An event that arrives in the same cycle as the clear leaves the bit set.
 
 Error flags:
 
@@ -141,7 +141,7 @@ Failed check against the capture
   The verdict word taken in the same cycle as the first beat of a new first symbol at the port belongs to the old field and sets DEC_CHECK, and the new field starts without stored bits. That failed field was not stored, so it does not count for the packet rule. For the packet rule a stored failed field counts as a pass of its kind (specification, Pass), for first beats that reach the port two or more cycles after the verdict word's handshake.
 
 Failed check against a core reset
-  A verdict word offered in the cycle that the core reset arrives is not taken (``dec_ready`` falls in that cycle). No pass starts and DEC_CHECK is not set for it. If the word is offered again after the reset, it is discarded with DEC_FRAMING like every word before the first ``dec_first``. A verdict word taken less than 48 clk_core cycles before the reset arrives may or may not set DEC_CHECK, since events not yet delivered are dropped by the reset.
+  A verdict word offered in the cycle that the core reset arrives is not taken (``dec_ready`` falls in that cycle). No pass starts and DEC_CHECK is not set for it. If the word is offered again after the reset, it is discarded with DEC_FRAMING like every word before the first ``dec_first``. A verdict word taken less than 24 clk_cfg cycles before the reset arrives may or may not set DEC_CHECK, since events not yet delivered are dropped by the reset.
 
 DEC_CHECK against its clear
   An event delivered in the cycle of a write of 1 to bit 4 of ERROR leaves DEC_CHECK set, as for every flag. A clear written before the event arrives is not remembered.
@@ -150,7 +150,7 @@ Failed check against a configuration reset
   A configuration reset clears DEC_CHECK with the rest of ERROR. An event that was already in the crossing's holding register can be delivered again after the reset (specification, Structure, Weights and status crossing), so DEC_CHECK may reappear once. The parser and the capture are not affected.
 
 Weight writes against a pass
-  A pass uses the weights that the core held at its start. A write whose response came 48 or more clk_core cycles before a pass starts is used by that pass. For a write closer to the start, either the old or the new value is used, never a mix of bytes of one register from two writes.
+  A pass uses the weights that the core held at its start. A write whose response came 24 or more clk_cfg cycles before a pass starts is used by that pass. For a write closer to the start, either the old or the new value is used, never a mix of bytes of one register from two writes.
 
 Read and write of one register in one cycle
   The read returns the value from before the write.
@@ -168,7 +168,7 @@ Configuration reset against a waiting response
   The response is lost and is not given after the reset. ``axi_bvalid`` and ``axi_rvalid`` fall in the cycle the reset arrives, and ``axi_bresp`` and ``axi_rresp`` read 0 from that cycle on, since their valids are low.
 
 Core reset
-  Drops the FFT beat and decoded word of the cycle it arrives in, and error events not yet delivered to ERROR. ``est_req_ready`` and ``dec_ready`` fall in that cycle. A response due during the reset is not given. The AXI registers are kept. The first FFT beat, decoded word and request after the reset ends are taken in the cycle after the second clk_core edge that samples ``rst_core_n`` high.
+  Drops the FFT beat and decoded word of the cycle it arrives in, and error events not yet delivered to ERROR. ``est_req_ready`` and ``dec_ready`` fall in that cycle. A response due during the reset is not given. The AXI registers are kept. It clears the field latency and issue cycles, so LATENCY reads 0 from the next crossing round until a pass ends. The first FFT beat, decoded word and request after the reset ends are taken in the cycle after the second clk_core edge that samples ``rst_core_n`` high.
 
 Configuration reset
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall in the cycle it arrives, and responses in flight are lost. The weights return to their defaults and ERROR is cleared. STATUS and LATENCY read 0 until the next crossing round. The first AXI access after it ends is taken in the cycle after the second clk_cfg edge that samples ``rst_cfg_n`` high.

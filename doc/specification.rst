@@ -93,7 +93,7 @@ Bit 31 of the last data word carries the decoder's check verdict (L-SIG parity, 
 
 Parser rules, each with the error flag it sets (the ERROR register of the interface document):
 
-- A word with ``dec_first`` is always taken as a header. A field still open at that point is discarded (``DEC_FRAMING``).
+- A word with ``dec_first`` is always taken as a header. A field still open at that point, or still being skipped up to its ``dec_last``, ends there with ``DEC_FRAMING``.
 - After a core reset, words are discarded up to the first ``dec_first``. ``DEC_FRAMING`` is set only if a word was discarded.
 - A malformed header, or a ``dec_last`` at a word count that the header does not allow, or more words than it allows, discards the field up to its ``dec_last`` (``DEC_FRAMING``).
 - A header whose kind is not the kind of the field that capture is receiving or holding discards the field (``DEC_KIND``). A field that capture holds in a running pass does not count. The words of a discarded field are skipped up to its ``dec_last`` without a count or a verdict, so a field discarded for its kind sets ``DEC_KIND`` alone.
@@ -117,7 +117,7 @@ Capture takes a symbol as follows:
 - A ``fft_first`` beat of a first symbol starts the field, unless a pass is running. It discards whatever field was being received or held. A held field whose pass had not started is dropped (``HELD_DROPPED``). A field abandoned before its second symbol ended is dropped silently only if its first symbol was complete and no beat of the second had come (a legacy packet has no RL-SIG). Any other abandoned symbol sets ``SYMBOL_DROPPED``.
 - A ``fft_first`` beat of a second symbol is taken only if the first symbol of the same field is complete and no pass is running. Otherwise the whole symbol is dropped (``SYMBOL_DROPPED``) and a field waiting for its second symbol is abandoned.
 - While a pass runs, every new symbol is dropped (``SYMBOL_DROPPED``). The held buffer is never written during a pass.
-- A beat without ``fft_first`` continues the open symbol. With no open symbol (after a core reset, or after a dropped symbol) it is discarded, and ``SYMBOL_DROPPED`` is set once for that symbol.
+- A beat without ``fft_first`` continues the open symbol. With no open symbol (after a core reset, or after a dropped symbol) it is discarded, ``SYMBOL_DROPPED`` is set once for that symbol, and a field that waits for its second symbol or is held stays.
 - A beat whose tone is above 895, or not above the last tone taken in the symbol, is discarded (``SYMBOL_DROPPED``). The symbol goes on.
 - At ``fft_last`` the symbol is complete. After the second symbol the field is complete and held for its pass.
 
@@ -138,7 +138,7 @@ Capture never reads the buffer, so a beat costs at most one write, whatever the 
 Pass
 ----
 
-A pass starts when capture holds a complete field, its bits are complete (LTF needs none), the core holds weights fetched since its reset, and the previous pass's noise stream has ended. It issues 3,584 entries, ``LANES`` per cycle. Issue cycle ``k`` sends entry ``e = k * LANES + j`` to lane ``j``, for ``e < 3584``. Entry ``e`` is tone ``e / 4`` of chain ``(0, 2, 1, 3)[e mod 4]``. A pass takes ``ceil(3584 / LANES)`` issue cycles: 598, 512, 448, 399 and 359 for ``LANES`` = 6 to 10.
+A pass starts when capture holds a complete field, its bits are complete (LTF needs none), the core holds weights fetched since its reset, and the previous pass's noise stream has ended. A pass held back by the noise stream starts in the cycle after its last sum, and the core holds weights within 20 clk_cfg cycles of leaving a core reset. It issues 3,584 entries, ``LANES`` per cycle. Issue cycle ``k`` sends entry ``e = k * LANES + j`` to lane ``j``, for ``e < 3584``. Entry ``e`` is tone ``e / 4`` of chain ``(0, 2, 1, 3)[e mod 4]``. A pass takes ``ceil(3584 / LANES)`` issue cycles: 598, 512, 448, 399 and 359 for ``LANES`` = 6 to 10.
 
 For each entry the lane forms two observation terms from the two stored samples ``y1`` and ``y2`` and the references ``r1``, ``r2`` of the two symbols (``r1 = r2`` for a summed field):
 
@@ -168,15 +168,15 @@ Latency
 
 Field latency counts clock cycles from the later of the field's last symbol beat and the handshake of the ``dec_last`` word that completed its bits (the LTF field: its last beat) to the cycle of the bank switch. A failed field's ``dec_last`` is not such a word. The LATENCY register reports the value of the last pass and its issue cycles, counted by the hardware. The budget at ``LANES`` = 6, the slowest accepted value, is:
 
-====================================  ========
+====================================  ==================================================
 step                                  cycles
-====================================  ========
-last event to pass start              4
+====================================  ==================================================
+last event to pass start              4 after the last beat, 3 after the dec_last word
 pass start to first issue             5
 issue                                 598
 window, lanes and shadow write        6
 total                                 613
-====================================  ========
+====================================  ==================================================
 
 The limit is 800 (the guard interval of the next symbol). At ``LANES`` = 8 the issue is 448 cycles and the total 463.
 
@@ -192,6 +192,7 @@ Core reset alone (``rst_core_n``):
 - aborts a pass and the noise stream, clears the sums, publishes nothing (``est_rsp_field`` reads 0 and read data are zero)
 - forgets the held field, the open symbol and the stored bits, then waits for ``fft_first`` and ``dec_first``
 - sets both class counts to zero and drops error events not yet delivered to the ERROR register
+- clears the field latency and issue cycles, so LATENCY reads 0 from the next crossing round until a pass ends
 - marks the core's weights invalid, so the core fetches all weights before its first pass
 - leaves the AXI registers as they are, ERROR included
 
@@ -200,7 +201,7 @@ Configuration reset alone (``rst_cfg_n``) restores the default weights, clears E
 Structure
 ---------
 
-``LANES`` is a parameter of the top, 8 by default and valid from 6 to 10.
+``LANES`` is a parameter of the top, 6 by default and valid from 6 to 10.
 
 ==========================  ================================================================================
 unit                        job
@@ -227,7 +228,7 @@ Crossbar
   Lane ``j`` takes chain ``(0, 2, 1, 3)[(k * LANES + j) mod 4]``. For ``LANES`` = 6, 8 and 10 lanes with ``j mod 4`` in {0, 2} serve only chains 0 and 1, the others chains 2 and 3, so the lanes of each half of the die serve the buffers and banks of that half.
 
 Weights and status crossing
-  The core raises a request with its status and the error events seen since the last round copied into a holding register, and clears those events. The configuration side copies the weights into its own holding register and raises acknowledge at the same edge, and takes the status copy and the events, which it ORs into ERROR. The core takes the weights when it sees acknowledge, drops request, and waits for acknowledge to fall before the next round. Only request and acknowledge pass through synchronizers. Events already copied into the holding register when a core reset arrives can still be delivered; only events not yet copied are dropped. A configuration reset in the middle of a round can let that round be answered again after the guard, so the status and events of the last copy may reappear shortly after the reset cleared them. Neither holding register nor either synchronizer has a reset, so a holding register changes only through the handshake and stays still while the other side reads it. After a core reset the core waits 16 cycles, and after a configuration reset that side waits 4 of its cycles, before taking part again, so that a round cut by a reset cannot be mistaken for a new one. In normal running a round takes at most 24 clk_core cycles, so the status copy and a weight write reach the other side within 48 cycles. Sticky error flags live in the configuration domain, so a write of 1 to ERROR clears at once and no clear crosses.
+  The core raises a request with its status and the error events seen since the last round copied into a holding register, and clears those events. The configuration side copies the weights into its own holding register and raises acknowledge at the same edge, and takes the status copy and the events, which it ORs into ERROR. The core takes the weights when it sees acknowledge, drops request, and waits for acknowledge to fall before the next round. Only request and acknowledge pass through synchronizers. Events already copied into the holding register when a core reset arrives can still be delivered; only events not yet copied are dropped. A configuration reset in the middle of a round can let that round be answered again after the guard, so the status and events of the last copy may reappear shortly after the reset cleared them. Neither holding register nor either synchronizer has a reset, so a holding register changes only through the handshake and stays still while the other side reads it. After a core reset the core waits 16 cycles, and after a configuration reset that side waits 4 of its cycles, before taking part again, so that a round cut by a reset cannot be mistaken for a new one while ``clk_cfg`` runs at half to a sixth of the ``clk_core`` rate (interface document, Ports). In normal running a round takes at most 12 clk_cfg cycles over that range, so the status copy and a weight write reach the other side within 24 clk_cfg cycles. Sticky error flags live in the configuration domain, so a write of 1 to ERROR clears at once and no clear crosses.
 
 Response codes
   From release 1.6 an access whose address selects no register answers SLVERR (interface document, AXI4-Lite). Each channel registers whether its address is unmapped or unaligned at the address handshake, in a flop without reset, and drives SLVERR only while its valid is high. The configuration reset clears the valids, so the codes read 0 through and after it without a reset of their own. No address is taken while a response waits, so a code cannot change before its response is taken.
@@ -239,7 +240,7 @@ Events of one cycle
   When a first symbol starts a field in the same cycle that a header is taken, the header counts as open before the start, so its field is parsed but not stored, and ``DEC_KIND`` is not set (``DEC_FRAMING`` still is for a malformed header or a count error). A first symbol in the start cycle of a pass already counts that pass as the last pass started. A failed stored field counts as the last pass started for a first symbol whose first beat reaches the port two or more cycles after the handshake of the verdict word. A first beat at the port one cycle after that handshake is still judged against the pass before it.
 
 Port timing
-  Both the FFT input and the decoded-word input pass through one port register before any rule acts, so the rules above act one cycle after the port cycle. At the ports a pass starting in cycle ``S`` and switching banks in cycle ``P`` drops new symbols whose beats arrive in cycles ``S - 1`` to ``P - 1``, and holds ``dec_ready`` low in cycles ``S`` to ``P``.
+  Both the FFT input and the decoded-word input pass through one port register before any rule acts, so the rules above act one cycle after the port cycle. At the ports a pass starting in cycle ``S`` and switching banks in cycle ``P`` drops new symbols whose beats arrive in cycles ``S - 1`` to ``P - 1``, and holds ``dec_ready`` low in cycles ``S`` to ``P``. A decoded word taken in cycle ``S - 1`` acts in cycle ``P + 1``, as one taken in cycle ``P`` would, and a core reset before then drops it.
 
 Memories
 --------
