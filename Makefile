@@ -42,7 +42,7 @@ CHECK_DIR = $(patsubst %/,%,$(dir $(FINAL)))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds abstract-compare layout-picture clock-report clock-report-fault scan-report path-classes ci-flow \
+.PHONY: synth floorplan place cts route final gds abstract-compare layout-picture clock-report clock-report-fault clock-insertion-fault scan-report path-classes ci-flow \
 	equivalence early pins picture FORCE
 .DELETE_ON_ERROR:
 
@@ -210,6 +210,16 @@ clock-report-fault: $(BUILD)/4_cts.odb
 	    $(LAYOUT) scripts/clock_report.tcl >> $(BUILD)/planted_clock.log 2>&1; then \
 	    echo "clock-report-fault: the report passed a port register clocked far off"; exit 1; fi
 	@grep "FAIL" $(BUILD)/planted_clock.txt
+
+# The clock report must refuse a routed tree whose latest clk_core register arrives beyond the insertion
+# delay limit.
+clock-insertion-fault: $(FINAL).odb
+	PLANT_FROM=$(FINAL).odb PLANTED_DB=$(BUILD)/planted_insertion.odb $(LAYOUT) tests/plant_clock_insertion.tcl \
+	    > $(BUILD)/planted_insertion.log 2>&1 || { tail -20 $(BUILD)/planted_insertion.log; exit 1; }
+	@if CLOCK_REPORT_DB=$(BUILD)/planted_insertion.odb CLOCK_REPORT_FILE=$(BUILD)/planted_insertion.txt \
+	    $(LAYOUT) scripts/clock_report.tcl >> $(BUILD)/planted_insertion.log 2>&1; then \
+	    echo "clock-insertion-fault: the report passed a register clocked beyond the insertion delay limit"; exit 1; fi
+	@grep "FAIL: clk_core insertion delay" $(BUILD)/planted_insertion.txt
 
 # CI FLOW
 # Through global placement. The stages themselves stop on an unconstrained endpoint, an illegal macro

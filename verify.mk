@@ -201,7 +201,7 @@ power-idle: $(BUILD)/6_final.gds
 
 SIGNOFF_STEPS = reset-check macro-activity-fault $(addsuffix :power-groups,$(CONFIGS))
 SIGNOFF_GRADE_STEPS = gds whole-signoff eco-digest check-floorplan check-floorplan-cts check-rules-final slvt-final \
-	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault \
+	clock-report shift-sim-final handoff abstract-compare abstract-tracks-fault view-check-fault clock-report-fault clock-insertion-fault \
 	trunk-spacing-fault check-floorplan-final floorplan-fault floorplan-routed-fault reset-assertion reset-assertion-fault \
 	macro-activity power-idle spare-check spare-check-fault spare-check-eco-fault eco-digest-fault eco-masks-fault
 

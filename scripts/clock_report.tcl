@@ -3,6 +3,10 @@
 set clock_report_window_share 0.05
 set clock_report_window_floor 30.0
 
+# Insertion delay of the specification's targets for clk_core, in ps. The latest register's arrival at each
+# corner, midway between early and late, must not exceed it.
+set clock_report_insertion_limit 350.0
+
 set clock_report_interfaces {
     fft   {fft_*}
     est   {est_*}
@@ -65,7 +69,7 @@ proc clock_report_port_registers {patterns} {
 # Skew and insertion delay of each clock at each corner, and the port registers of each interface against
 # the mean arrival of their clock. Returns the count of failures.
 proc clock_report {file} {
-    global clock_report_interfaces clock_report_window_share clock_report_window_floor
+    global clock_report_interfaces clock_report_window_share clock_report_window_floor clock_report_insertion_limit
     set corners {slow fast}
     set channel [open $file w]
     set failures 0
@@ -96,6 +100,11 @@ proc clock_report {file} {
             dict set means $clock $corner $mean
             puts $channel [format "%-8s %-6s %7d %9.1f %9.1f %9.1f %8.1f" $clock $corner [llength $values] \
                 $low $mean $high [expr {$high - $low}]]
+            if {$clock eq "clk_core" && $high > $clock_report_insertion_limit} {
+                puts $channel [format "FAIL: clk_core insertion delay %.1f ps at %s above %.0f ps" $high $corner \
+                    $clock_report_insertion_limit]
+                incr failures
+            }
         }
     }
 
