@@ -3,7 +3,7 @@
 # ECO's GDS changes, and the spare check and list with a list of used spares (verify.mk, Makefile).
 ECO = build/eco
 ECO_DIR = $(ECO)/$(CONFIG)
-BASE_RELEASE = $(if $(filter compact,$(OUTLINE)),1.8,1.7)
+BASE_RELEASE = 1.9
 BASE_DIGEST = eco/base_$(CONFIG).digest
 BASE_NAME = $(if $(filter compact,$(OUTLINE)),compact derivative,$(if $(filter 1250,$(SPEED_GRADE)),1$(comma)250,1$(comma)100) MHz grade)
 
