@@ -270,6 +270,7 @@ module eyre_ddce_tb;
   // Noise stream
   bit     noise_active;
   int     noise_index;
+  longint noise_end_cycle;
   longint noise_expected [SUMS];
   longint last_sums [SUMS];
   longint noise_largest;
@@ -480,6 +481,7 @@ module eyre_ddce_tb;
     alt_second_only = 0;
     noise_active = 0;
     noise_index = 0;
+    noise_end_cycle = 0;
     requests.delete();
     weights_ready_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
   endtask
@@ -1002,7 +1004,10 @@ module eyre_ddce_tb;
     if (observe) observed_noise[noise_index] = noise_power;
     if (longint'(noise_power) > noise_largest) noise_largest = noise_power;
     noise_index++;
-    if (noise_index == SUMS) noise_active = 0;
+    if (noise_index == SUMS) begin
+      noise_active = 0;
+      noise_end_cycle = now;
+    end
   endtask
 
   // CORE SAMPLE POINT
@@ -1012,6 +1017,7 @@ module eyre_ddce_tb;
     longint now;
     bit     starting;
     bit     weights_arrived;
+    int     index;
     now = core_cycle + 1;
     core_live = rst_core_n && core_high_edges >= 2;
     if (!rst_core_n) started = 1;
@@ -1061,9 +1067,25 @@ module eyre_ddce_tb;
       pass_running = 0;
     end
 
-    // Inputs of the last cycle, from the port register
+    // Pass start, 4 cycles after the last beat, 3 after the dec_last word and 1 after the last
+    // noise sum, so the inputs of the cycle before it meet a running pass. After a core reset the
+    // core waits 16 cycles and then fetches the weights, which the model allows until 60 cycles;
+    // inside that window dec_ready falling marks the start.
+    weights_arrived = now >= weights_ready_cycle || (now >= weights_ready_cycle - 44 && !dec_ready);
+    if (!pass_running && !noise_active && now > noise_end_cycle && capture_state == CAP_HELD && weights_arrived
+        && now >= capture_done_cycle + 4) begin
+      if (capture_kind == FIELD_LTF) start_pass(capture_done_cycle);
+      else begin
+        index = capture_kind - FIELD_LSIG;
+        if (stored_complete[index] && now >= stored_cycle[index] + 3)
+          start_pass(capture_done_cycle > stored_cycle[index] ? capture_done_cycle : stored_cycle[index]);
+      end
+    end
+
+    // Inputs of the last cycle, from the port register. A word taken in the cycle before a pass
+    // starts acts after its bank switch.
     starting = held_beat && held_first && held_symbol < 6 && held_symbol % 2 == 0 && !pass_running;
-    if (held_word) decoder_word(now, starting);
+    if (held_word && !pass_running) decoder_word(now, starting);
 
     // A stored field that failed its check counts as the last pass started for first beats that
     // reach the port two or more cycles after its verdict word
@@ -1073,20 +1095,10 @@ module eyre_ddce_tb;
     end
     if (held_beat) capture_beat(now);
 
-    // Pass start. After a core reset the core waits 16 cycles and then fetches the weights, which
-    // the model allows until 60 cycles; inside that window dec_ready falling marks the start.
-    weights_arrived = now >= weights_ready_cycle || (now >= weights_ready_cycle - 44 && !dec_ready);
-    if (!pass_running && !noise_active && capture_state == CAP_HELD && weights_arrived) begin
-      if (capture_kind == FIELD_LTF) start_pass(capture_done_cycle);
-      else if (stored_complete[capture_kind - FIELD_LSIG])
-        start_pass(capture_done_cycle > stored_cycle[capture_kind - FIELD_LSIG] ?
-                   capture_done_cycle : stored_cycle[capture_kind - FIELD_LSIG]);
-    end
-
     // Handshakes of this cycle
     if (!pass_running && !est_req_ready) fail("est_req_ready low outside a pass");
     if (!pass_running && !dec_ready) fail("dec_ready low outside a pass");
-    if (pass_running && now > pass_trigger_cycle + 8 && dec_ready) fail("dec_ready high while a pass runs");
+    if (pass_running && dec_ready) fail("dec_ready high while a pass runs");
     request_taken = est_req_valid && est_req_ready;
     if (request_taken) begin
       request_t request;
@@ -1097,10 +1109,12 @@ module eyre_ddce_tb;
       requests.push_back(request);
     end
     dec_taken = dec_valid && dec_ready;
-    held_word = dec_taken;
-    held_word_first = dec_first;
-    held_word_last = dec_last;
-    held_word_data = dec_data;
+    if (!held_word || !pass_running) begin
+      held_word = dec_taken;
+      held_word_first = dec_first;
+      held_word_last = dec_last;
+      held_word_data = dec_data;
+    end
     if (dec_taken) dec_wait_cycles = 0;
     else if (dec_valid) begin
       dec_wait_cycles++;
@@ -2900,6 +2914,23 @@ module eyre_ddce_tb;
     expect_flags(ERR_SYMBOL_DROPPED, "L-LTF first symbols at the bank switch");
     clear_flags();
 
+    // Held fields dropped before their pass could start. The one-beat L-LTF field completes two
+    // cycles after the field it drops, so the L-SIG beat a cycle later comes before its pass.
+    push_beat(0, 1, 1, 0, beat_data(1, REF_NONE));
+    push_beat(0, 2, 0, 1, beat_data(2, sign_code(ltf_value(subcarrier(2)))));
+    push_beat(1, 1, 1, 0, beat_data(1, REF_NONE));
+    push_beat(1, 2, 0, 1, beat_data(2, sign_code(ltf_value(subcarrier(2)))));
+    push_beat(0, 83, 1, 1, beat_data(83, sign_code(ltf_value(subcarrier(83)))));
+    push_beat(1, 83, 1, 1, beat_data(83, sign_code(ltf_value(subcarrier(83)))));
+    push_beat(2, 84, 1, 1, beat_data(84, REF_PLUS));
+    wait_fft_idle();
+    if (capture_state != CAP_WAIT || capture_kind != FIELD_LSIG)
+      fail("drops: bench model did not start the L-SIG field after the dropped L-LTF fields");
+    expect_no_pass("L-LTF fields dropped before their passes");
+    read_sample();
+    expect_flags(ERR_HELD_DROPPED, "L-LTF fields dropped before their passes");
+    clear_flags();
+
     // Failed checks against the capture
     failed_checks_capture();
   endtask
@@ -3630,6 +3661,68 @@ module eyre_ddce_tb;
     read_all();
     wait_reads_done();
     expect_flags(0, "L-SIG started with the verdict word, then its own bits");
+
+    // A failed SIG field whose verdict word comes with the first beat of an L-SIG was never stored,
+    // so the next SIG symbol follows the LTF pass in the same packet and its pass runs at count 2.
+    // With the beat a cycle later the field was stored, counts as a SIG pass and the SIG symbol
+    // starts a new packet. Weights that differ by count show which one the pass used.
+    program_weights(32'h7000, 32'h3000, 32'h2AAB);
+    for (int offset = -1; offset <= 1; offset++) begin
+      string what;
+      int    short_tones [$];
+      what = $sformatf("L-SIG %0d cycles after a failed SIG verdict word", offset);
+      new_channel(600.0, 10.0);
+      expect_pass();
+      send_ltf(all);
+      wait_fft_idle();
+      wait_pass();
+      read_all();
+      wait_reads_done();
+      random_words(words, 2);
+      failed = words;
+      failed[1][31] = 1'b1;
+      set_field(FIELD_SIG, sig_header(0, 0, 1, 0), words);
+      short_tones = '{1, 2};
+      send_symbol(4, short_tones);
+      send_symbol(5, short_tones);
+      wait_fft_idle();
+      push_word(sig_header(0, 0, 1, 0), 1, 0);
+      push_word(failed[0], 0, 0);
+      wait_dec_idle();
+      @(negedge clk_core);
+      #(core_low_ns / 8.0);
+      if (offset < 0) begin
+        push_beat(2, 1, 1, 1, beat_data(1, REF_PLUS));
+        @(negedge clk_core);
+        #(core_low_ns / 8.0);
+      end
+      push_word(failed[1], 0, 1);
+      if (offset >= 0) begin
+        push_idle(offset);
+        push_beat(2, 1, 1, 1, beat_data(1, REF_PLUS));
+      end
+      @(negedge clk_core);
+      #(core_low_ns * 0.75);
+      if (!dec_taken || fft_valid != (offset == 0))
+        fail($sformatf("framing: %s, verdict word not taken in its cycle", what));
+      push_idle(20);
+      random_words(words, 2);
+      set_field(FIELD_SIG, sig_header(0, 0, 1, 0), words);
+      short_tones = '{3, 4, 5};
+      send_symbol(4, short_tones);
+      send_symbol(5, short_tones);
+      wait_fft_idle();
+      if (count_inner != ((offset > 0) ? 0 : 2)) fail($sformatf("framing: %s, bench model count %0d", what, count_inner));
+      expect_pass();
+      push_field_words(sig_header(0, 0, 1, 0), words, 2);
+      wait_dec_idle();
+      wait_pass();
+      read_all();
+      wait_reads_done();
+      expect_flags(ERR_HELD_DROPPED | ERR_DEC_CHECK, what);
+      clear_flags();
+    end
+    program_weights(DEFAULT_WEIGHT[0], DEFAULT_WEIGHT[1], DEFAULT_WEIGHT[2]);
   endtask
 
   task automatic failed_checks_capture();
