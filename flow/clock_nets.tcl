@@ -187,6 +187,8 @@ proc trunk_wire_below_m6 {net} {
 # Where M7 has no room, the router can step between two M6 tracks on M5 even when told to keep to M6 and
 # M7. A trunk net with such a step is routed again alone with its layer blocked 0.5 um around each step,
 # until no net is left below M6 or five rounds have passed. The blockages are taken off after the last.
+# Routed alone, a net sees the other trunk nets' wires without their pins and keeps only the layer's own
+# spacing from them, so their wires on M6 and M7 are covered for that call as for the signals.
 proc route_trunk_above_m5 {} {
     set block [ord::get_db_block]
     set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
@@ -202,8 +204,15 @@ proc route_trunk_above_m5 {} {
             }
             odb::dbWire_destroy [$net getWire]
         }
-        puts "Clock trunk, round $round: [llength $low_nets] nets routed again around their steps below M6"
+        set neighbours [trunk_spacing_obstructions [lmap net [upper_clock_nets] {
+            expr {$net in $low_nets ? [continue] : $net}
+        }]]
+        puts "Clock trunk, round $round: [llength $low_nets] nets routed again around their steps below M6:\
+            [lmap net $low_nets { $net getName }]"
         route_nets_alone $low_nets -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
+        foreach obstruction $neighbours {
+            odb::dbObstruction_destroy $obstruction
+        }
     }
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
@@ -217,23 +226,35 @@ proc route_trunk_above_m5 {} {
 # taken off again after the routing.
 proc hold_trunk_wires {fixed} {
     global trunk_obstructions
-    set block [ord::get_db_block]
     if {!$fixed} {
         foreach obstruction $trunk_obstructions {
             odb::dbObstruction_destroy $obstruction
         }
         set trunk_obstructions {}
     }
-    set m6_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
-    set shape [odb::new_dbShape]
-    set shapes [odb::new_dbWireShapeItr]
-    set count 0
+    set held {}
     foreach net [upper_clock_nets] {
         if {[$net getWire] == "NULL"} continue
         if {$fixed && [llength [trunk_wire_below_m6 $net]] > 0} continue
         $net setWireType [expr {$fixed ? "FIXED" : "ROUTED"}]
-        incr count
-        if {!$fixed} continue
+        lappend held $net
+    }
+    if {$fixed} {
+        set trunk_obstructions [trunk_spacing_obstructions $held]
+    }
+    return [llength $held]
+}
+
+# Obstructions over the nets' wire on M6 and M7 that reach one spacing beyond it, so that other wire keeps
+# the trunk rule's double spacing from it.
+proc trunk_spacing_obstructions {nets} {
+    set block [ord::get_db_block]
+    set m6_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+    set shape [odb::new_dbShape]
+    set shapes [odb::new_dbWireShapeItr]
+    set obstructions {}
+    foreach net $nets {
+        if {[$net getWire] == "NULL"} continue
         $shapes begin [$net getWire]
         while {[$shapes next $shape]} {
             if {[$shape isVia]} continue
@@ -241,12 +262,12 @@ proc hold_trunk_wires {fixed} {
             if {[$layer getRoutingLevel] < $m6_level} continue
             set spacing [$layer getSpacing]
             set box [$shape getBox]
-            lappend trunk_obstructions [odb::dbObstruction_create $block $layer \
+            lappend obstructions [odb::dbObstruction_create $block $layer \
                 [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
                 [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
         }
     }
-    return $count
+    return $obstructions
 }
 set trunk_obstructions {}
 
