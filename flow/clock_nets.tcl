@@ -185,10 +185,10 @@ proc trunk_wire_below_m6 {net} {
 }
 
 # Where M7 has no room, the router can step between two M6 tracks on M5 even when told to keep to M6 and
-# M7. A trunk net with such a step is routed again alone with its layer blocked 0.5 um around each step,
-# until no net is left below M6 or five rounds have passed. The blockages are taken off after the last.
-# Routed alone, a net sees the other trunk nets' wires without their pins and keeps only the layer's own
-# spacing from them, so their wires on M6 and M7 are covered for that call as for the signals.
+# M7. A trunk net with such a step is routed again with its layer blocked 0.5 um around each step, until
+# no net is left below M6 or five rounds have passed. The blockages are taken off after the last. The
+# other trunk nets keep their pins and wires for that call, since the router holds a net to the trunk
+# rule only against nets that have pins.
 proc route_trunk_above_m5 {} {
     set block [ord::get_db_block]
     set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
@@ -204,15 +204,9 @@ proc route_trunk_above_m5 {} {
             }
             odb::dbWire_destroy [$net getWire]
         }
-        set neighbours [trunk_spacing_obstructions [lmap net [upper_clock_nets] {
-            expr {$net in $low_nets ? [continue] : $net}
-        }]]
         puts "Clock trunk, round $round: [llength $low_nets] nets routed again around their steps below M6:\
             [lmap net $low_nets { $net getName }]"
-        route_nets_alone $low_nets -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
-        foreach obstruction $neighbours {
-            odb::dbObstruction_destroy $obstruction
-        }
+        route_nets_alone [upper_clock_nets] -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
     }
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
