@@ -9,13 +9,52 @@ The SoC places two copies, one for each radio. These notes give what the SoC nee
 over, time and test the block. Ports and their protocols are in the interface document (Eyre-DDCE
 interface).
 
-The design is release 1.8: release 1.7, in which the source holds release 1.6's SLVERR function and both
-grades are built from it in full, with release 1.5's outline, pin file and spare lattice, and the compact
-derivative ``eyre_ddce_compact``, the 1,100 MHz grade in a smaller outline of its own. Release 1.7's sign-off
-and own checks are run 037, the compact derivative's run 038, and run 039 rebuilt all three from a clean
-checkout. Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose
-floorplan, pins, grid and flow the grades keep, and each names its run. What releases 1.8 to 1.3 change for
-the SoC is listed first. Where no run record holds a figure, we name the make target that printed it.
+The design is release 1.9: both grades and the compact derivative ``eyre_ddce_compact`` (the 1,100 MHz
+grade in a smaller outline of its own), built from a source that mends two faults at the start of a field.
+Release 1.9's sign-off and own checks are run 040, and run 041 rebuilt all three from a clean checkout.
+Most figures further below were measured on release 1.0 or 1.2 (runs 018 to 028), whose floorplan, pins,
+grid and flow the grades keep, and each names its run. What releases 1.9 to 1.3 change for the SoC is
+listed first. Where no run record holds a figure, we name the make target that printed it.
+
+Release 1.9
+-----------
+
+Release 1.9 changes the behaviour at the ports in two cases, both to what the specification and the
+interface already stated:
+
+- A first symbol that drops a held field and completes in the next cycle no longer starts its pass two
+  cycles after its last beat. The pass can start 4 cycles after the last beat, so a first beat in between
+  drops that field with HELD_DROPPED instead of being dropped itself.
+- A failed verdict word taken in the cycle of a new first beat no longer counts for the packet rule, so
+  the later fields of the packet keep their class counts.
+
+``clk_cfg`` may run at 1,818 to 5,454 ps at 1,100 MHz and at 1,600 to 4,800 ps at 1,250 MHz (never slower
+than six ``clk_core`` periods), and the crossing bounds of the interface are given in ``clk_cfg`` cycles.
+Ports, pin shapes, pin order, outlines, supply pins and reserved M7 tracks are unchanged: each grade's
+abstract equals release 1.2's and the compact derivative's equals release 1.8's (``make abstract-compare``),
+so each configuration drops into its release 1.8 place. For the SoC:
+
+- Every mask is new in all three configurations. A later metal-only ECO starts from release 1.9's bases,
+  whose digests are ``eco/base_eyre_ddce.digest``, ``eco/base_eyre_ddce_1250.digest`` and
+  ``eco/base_eyre_ddce_compact.digest``.
+- The netlist, both SPEF files, the timing views of both modes, the scan chain list and the spare list must
+  be taken again from ``build/handoff/``, ``build/handoff_1250/`` or ``build/handoff_compact/`` (``make
+  handoff``), and the GDS from each configuration's ``6_final.gds``.
+- The 54 chains keep their number and longest length (292), in a new order.
+- ``clk_core`` skew and insertion delay are now judged at sign-off (skew at most 80 ps, mean arrival at most
+  350 ps) and by the clock report (latest register at most 350 ps at either corner).
+
+==========================================  ======================  ======================  ======================
+figure (run 040)                            1,100 MHz               1,250 MHz               compact
+==========================================  ======================  ======================  ======================
+setup slack at SS / FF, ps                  +80.4 / +213.6          +49.8 / +163.7          +63.5 / +209.1
+hold slack at SS / FF, ps                   +31.0 / +9.8            +20.6 / +7.6            +30.4 / +10.4
+``clk_cfg`` setup, worst at SS, ps          +188.5                  +151.2                  +191.7
+power on the workload, TT                   61.44 mW                69.61 mW                61.45 mW
+static IR drop, worse rail                  0.37%                   0.33%                   0.29%
+``clk_core`` skew at SS / latest register   41.5 / 313.9 ps         36.4 / 315.5 ps         57.0 / 333.4 ps
+cells placed, hold buffers                  63,036, 1,745           63,452, 930             63,004, 1,742
+==========================================  ======================  ======================  ======================
 
 Release 1.8: the compact derivative
 -----------------------------------

@@ -66,3 +66,7 @@ compact-1100,b19d25b,6,54,whole sign-off with --record of eyre_ddce_compact (PAS
 release-1.8-clean-1100,7681502,6,54,make signoff with the release bars from a clean checkout (PASS),84.75,0.00,9.46,0,0,33435,63246,039-release-1.8-clean-checkout.rst
 release-1.8-clean-1250,7681502,6,54,make signoff with the release bars from a clean checkout (PASS),44.54,0.00,9.45,0,0,33508,63904,039-release-1.8-clean-checkout.rst
 release-1.8-clean-compact,7681502,6,54,make signoff with the release bars from a clean checkout (PASS; second pass after the disk ran full),94.45,0.00,10.29,0,0,33363,62382,039-release-1.8-clean-checkout.rst
+release-1.9-first-compact,13be075,6,54,check-rules-final on the first routed build of the mended source (FAIL; 0.162 um of trunk wire under double spacing; flow timing),56.97,0.00,10.58,0,0,33523,62990,040-release-1.9.rst
+release-1.9-1100,0cb9bfe,6,54,whole sign-off with --record of eyre_ddce (PASS),80.42,0.00,9.76,0,0,33552,63036,040-release-1.9.rst
+release-1.9-1250,0cb9bfe,6,54,whole sign-off with --record of eyre_ddce_1250 (PASS),49.79,0.00,7.56,0,0,33571,63452,040-release-1.9.rst
+release-1.9-compact,0cb9bfe,6,54,whole sign-off with --record of eyre_ddce_compact (PASS),63.47,0.00,10.42,0,0,33524,63004,040-release-1.9.rst
