@@ -70,3 +70,6 @@ release-1.9-first-compact,13be075,6,54,check-rules-final on the first routed bui
 release-1.9-1100,0cb9bfe,6,54,whole sign-off with --record of eyre_ddce (PASS),80.42,0.00,9.76,0,0,33552,63036,040-release-1.9.rst
 release-1.9-1250,0cb9bfe,6,54,whole sign-off with --record of eyre_ddce_1250 (PASS),49.79,0.00,7.56,0,0,33571,63452,040-release-1.9.rst
 release-1.9-compact,0cb9bfe,6,54,whole sign-off with --record of eyre_ddce_compact (PASS),63.47,0.00,10.42,0,0,33524,63004,040-release-1.9.rst
+release-1.9-clean-1100,aa73c6f,6,54,make signoff with the release bars from a clean checkout (PASS),80.42,0.00,9.76,0,0,33552,63036,041-release-1.9-clean-checkout.rst
+release-1.9-clean-1250,aa73c6f,6,54,make signoff with the release bars from a clean checkout (PASS),49.79,0.00,7.56,0,0,33571,63452,041-release-1.9-clean-checkout.rst
+release-1.9-clean-compact,aa73c6f,6,54,make signoff with the release bars from a clean checkout (PASS),63.47,0.00,10.42,0,0,33524,63004,041-release-1.9-clean-checkout.rst
