@@ -2931,8 +2931,81 @@ module eyre_ddce_tb;
     expect_flags(ERR_HELD_DROPPED, "L-LTF fields dropped before their passes");
     clear_flags();
 
+    // Dropped symbols above the last tone taken
+    dropped_symbol_beats();
+
     // Failed checks against the capture
     failed_checks_capture();
+  endtask
+
+  function automatic bit samples_zero(input int slot, input int first, input int last);
+    for (int c = 0; c < CHAINS; c++)
+      for (int t = first; t <= last; t++)
+        if (sample_i[slot][c][t] != 0 || sample_q[slot][c][t] != 0) return 0;
+    return 1;
+  endfunction
+
+  // The fields here end at tone 447, so the beats of a dropped symbol above that tone pass the
+  // tone order check of the symbol before it. They must still be discarded, or they land in the
+  // second-symbol words above tone 447 and mark them present.
+  task automatic dropped_symbol_beats();
+    int all [$];
+    int lower [$];
+    int upper [$];
+    int words [8];
+    int lsig_words [8];
+    int stray_words [8];
+    tones_range(all, 0, 895);
+    tones_range(lower, 0, 447);
+    tones_range(upper, 448, 895);
+    for (int i = 0; i < 8; i++) begin
+      lsig_words[i] = 0;
+      stray_words[i] = 0;
+    end
+
+    // Repeated RL-SIG while the narrow LSIG field waits for its bits
+    new_channel(600.0, 10.0);
+    expect_pass();
+    send_ltf(all);
+    wait_fft_idle();
+    wait_pass();
+    read_all();
+    lsig_words[0] = 24'h00E5A1;
+    send_lsig(lower, lsig_words[0], 0, 0);
+    new_channel(640.0, 10.0);
+    stray_words[0] = 24'h001A5E;
+    set_field(FIELD_LSIG, lsig_header(), stray_words);
+    send_symbol(3, all);
+    wait_fft_idle();
+    if (capture_state != CAP_HELD || capture_kind != FIELD_LSIG)
+      fail("drops: bench model did not keep the LSIG field held after a repeated RL-SIG");
+    if (!samples_zero(0, 448, 895) || !samples_zero(1, 448, 895))
+      fail("drops: bench model took beats of a repeated RL-SIG above the held field");
+    expect_flags(ERR_SYMBOL_DROPPED, "RL-SIG repeated while its field is held");
+    expect_pass();
+    push_field_words(lsig_header(), lsig_words, 1);
+    wait_dec_idle();
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    clear_flags();
+
+    // L-LTF dropped early in the pass of a narrow SIG field
+    random_words(words, 2);
+    expect_pass();
+    send_sig(lower, sig_header(0, 0, 1, 0), words, 2);
+    wait_dec_idle();
+    while (!pass_running) @(negedge clk_core);
+    set_field(FIELD_LTF, 0, stray_words);
+    send_symbol(0, upper);
+    wait_fft_idle();
+    if (!samples_zero(0, 448, 895) || !samples_zero(1, 448, 895))
+      fail("drops: bench model took beats of an L-LTF dropped during a pass");
+    wait_pass();
+    read_all();
+    wait_reads_done();
+    expect_flags(ERR_SYMBOL_DROPPED, "L-LTF dropped during the pass of a narrow SIG field");
+    clear_flags();
   endtask
 
   // L-LTF symbols of two beats, an edge and an inner tone: some first symbols in a row, then
