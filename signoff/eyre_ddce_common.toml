@@ -56,3 +56,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/slverr_decode.patch"
 fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/reject_keeps_symbol_open.patch"
+fails = "bench:run/test=drops"
