@@ -73,3 +73,6 @@ release-1.9-compact,0cb9bfe,6,54,whole sign-off with --record of eyre_ddce_compa
 release-1.9-clean-1100,aa73c6f,6,54,make signoff with the release bars from a clean checkout (PASS),80.42,0.00,9.76,0,0,33552,63036,041-release-1.9-clean-checkout.rst
 release-1.9-clean-1250,aa73c6f,6,54,make signoff with the release bars from a clean checkout (PASS),49.79,0.00,7.56,0,0,33571,63452,041-release-1.9-clean-checkout.rst
 release-1.9-clean-compact,aa73c6f,6,54,make signoff with the release bars from a clean checkout (PASS),63.47,0.00,10.42,0,0,33524,63004,041-release-1.9-clean-checkout.rst
+dropped-beats-1100,b185ebc,6,54,whole sign-off with the release bars of release 1.9's layout with the new drops case (PASS),80.42,0.00,9.76,0,0,33552,63036,042-dropped-symbol-beats.rst
+dropped-beats-1250,b185ebc,6,54,whole sign-off with the release bars of release 1.9's layout with the new drops case (PASS),49.79,0.00,7.56,0,0,33571,63452,042-dropped-symbol-beats.rst
+dropped-beats-compact,b185ebc,6,54,whole sign-off with the release bars of release 1.9's layout with the new drops case (PASS),63.47,0.00,10.42,0,0,33524,63004,042-dropped-symbol-beats.rst

@@ -1,6 +1,6 @@
 # Eyre-DDCE
 
-Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7, with six update lanes, about 63,000 cells and twelve SRAM macros, in two speed grades (`clk_core` at 1.1 GHz with `clk_cfg` at up to 550 MHz, and `clk_core` at 1.25 GHz with `clk_cfg` at up to 625 MHz) and as a compact derivative of the 1.1 GHz grade. The current commit is release 1.9, which mends two faults where a field starts and rebuilds both grades and the compact derivative `eyre_ddce_compact` (8,023 um2 less area per copy) from that source. All three are signed off.
+Eyre-DDCE is a decision-directed channel estimate refiner for a Wi-Fi 7 access-point receiver: a hard macro that takes the FFT output of four receive chains at up to 320 MHz, rebuilds the transmitted L-LTF, L-SIG and U-SIG (or HE-SIG-A) symbols from the SIG decoder's bits, and folds them into a per-tone channel estimate and a per-subchannel noise estimate before the next SIG field is equalized. It is one flat block, `eyre_ddce`, in ASAP7, with six update lanes, about 63,000 cells and twelve SRAM macros, in two speed grades (`clk_core` at 1.1 GHz with `clk_cfg` at up to 550 MHz, and `clk_core` at 1.25 GHz with `clk_cfg` at up to 625 MHz) and as a compact derivative of the 1.1 GHz grade. The current commit is release 1.9, which mends two faults where a field starts and rebuilds both grades and the compact derivative `eyre_ddce_compact` (8,023 um2 less area per copy) from that source. All three are signed off. Later commits add one bench case and a planted fault and change no design file (runs/042).
 
 ![layout](runs/layout.png) ![compact](runs/layout_compact.png)
 
@@ -8,7 +8,7 @@ The layouts of the 1,100 MHz grade (left) and the compact derivative (right) at 
 
 ## Targets and results
 
-Release 1.9 is commit aa73c6f (later commits add records and documents only). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it with an empty HOME built all three configurations from synthesis to GDS, found each base equal to its committed digest, and gave **SIGNOFF PASS** for `eyre_ddce`, `eyre_ddce_1250` and `eyre_ddce_compact`, with every own check passing on each routed database and every planted fault refused, 89 steps in 7,745 s (runs/041-release-1.9-clean-checkout.rst). The whole sign-off with `--record` gave the same figures (runs/040). CI passed 20 of 20 steps in 1,415 s (beside the clean sign-off run) on a clean clone. `tb/pending` is empty. Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Release 1.9 is commit aa73c6f (later commits add records, documents, one bench case and its planted fault only). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it with an empty HOME built all three configurations from synthesis to GDS, found each base equal to its committed digest, and gave **SIGNOFF PASS** for `eyre_ddce`, `eyre_ddce_1250` and `eyre_ddce_compact`, with every own check passing on each routed database and every planted fault refused, 89 steps in 7,745 s (runs/041-release-1.9-clean-checkout.rst). The whole sign-off with `--record` gave the same figures (runs/040). CI passed 20 of 20 steps in 1,415 s (beside the clean sign-off run) on a clean clone. `tb/pending` is empty. Figures through the SRAMs rest on their typical-only timing view and are estimates.
 
 | target | specification | 1,100 MHz | 1,250 MHz | compact (1,100 MHz) | releases 1.7 and 1.8, 1,100 / 1,250 MHz / compact | source |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -78,6 +78,7 @@ The RTL was frozen at commit e75b9cc. It changed since at commit 0cbbd78, to rem
 Closed:
 
 - release 1.9: the held flag of a dropped field no longer starts the next field's pass two cycles early, and a failed verdict word taken with a new first beat no longer counts for the packet rule; `drops` and `framing` hold a test of each that fails on the RTL before the mend, and the bench's model starts a pass with the documented delays; all three configurations rebuilt from the mended source and signed off (runs/040)
+- a dropped symbol's beats above the last tone taken: `drops` now drops a repeated RL-SIG while a field of tones 0 to 447 is held and an L-LTF on tones 448 to 895 early in the pass of such a field, and compares every estimate; a capture that leaves a dropped symbol open fails it (`tests/faults/reject_keeps_symbol_open.patch`, in sign-off's faults check); at commit b185ebc the whole sign-off with the release bars gave SIGNOFF PASS for all three configurations on the release 1.9 layouts, with setup, hold, power and wire length equal to run 040's, and CI passed 20 of 20 steps in 1,292 s beside it (runs/042)
 - the clock targets fail when missed: sign-off's goals on `clk_core` skew and mean arrival from the locked limits, and the clock report fails when the latest register arrives beyond 350 ps, with `make clock-insertion-fault` refusing a planted late register (runs/040)
 - trunk nets routed again around a step below M6 keep the other trunk nets' pins and wires in place, so they keep double spacing from them (0.162 um under double spacing in the compact derivative's first build of release 1.9, 0 now; runs/040)
 - the documents: default lane count, the word taken in the cycle before a pass start, the pass start delays, a header that cuts a skipped field, a stray beat, LATENCY after a core reset, the write response's delay, and the `clk_cfg` range with the crossing bounds in `clk_cfg` cycles
@@ -97,7 +98,7 @@ Closed:
 - trunk nets that the router steps onto M5 are routed again around the step (runs/029)
 - release 1.2 (runs/027, runs/028), the source at release 1.1's function (runs/025, runs/026), and releases 1.0 and 1.1 (runs/022, runs/024)
 - the own checks on the routed design of each grade: manufacturability with its four figures, SLVT share, clock report with each macro's lead and slew, shift simulation of every chain, four-state reset simulation, floorplan and scan targets after placement, after the tree and on the routed DEF, the reserved tracks in the abstract, the abstract against release 1.2's, the timing views against the flat timing, the reset assertion, the macros' enabled cycles against the traffic, the spare modules, and the faults planted for the clock report, the abstract, the trunk spacing, the views, the floorplan check, the reset assertion, the enable count and the spares
-- the bench's twelve runs at six lanes, and on the RTL at LANES 7, 8, 9 and 10 (`make bench-lanes`, outside CI, last run on release 1.9's RTL, all passing)
+- the bench's twelve runs at six lanes, and on the RTL at LANES 7, 8, 9 and 10 (`make bench-lanes`, outside CI, last run on release 1.9's RTL with the bench of commit 2e3aca6, all passing)
 
 Open (`tb/pending` is empty):
 
