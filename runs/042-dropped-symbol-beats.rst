@@ -73,3 +73,13 @@ macro-activity-fault`` (refused, 4 misses) passed on the 1,100 MHz grade. We did
 a clean checkout of this commit, so its own checks on the routed databases, the shift simulations and the
 idle power were not run again. Their inputs, the layouts and the workload run, are those of release 1.9
 (run 041).
+
+Limits of the test
+------------------
+
+- At LANES 10 the pass reads faster than the stray beats arrive, so words above about tone 740 are written
+  after the pass has read them, and the second case alone sees only part of the fault there. It was tried
+  alone at LANES 6 only. ``drops`` as a whole fails with the fault at LANES 7 and 10.
+- In the chain port a capture write takes the symbol buffer's port ahead of a pass fetch. That is safe only
+  because capture never writes during a pass, which these cases now test. With the fault, at LANES 7 and 10,
+  some tones below 448 were also read wrong for that reason.
